@@ -159,20 +159,38 @@ foreach inst $scan_flops {
     lappend unit $current
   }
   lassign [$inst getLocation] x y
-  lappend units [list [clock_root $inst] $x $y $unit]
+  set gate_net [[[$inst findITerm CLK] getNet] getName]
+  lappend units [list [clock_root $inst] $x $y $unit $gate_net]
+}
+
+# Find the mean x of each clock gate's registers in each stripe
+set core [$block getCoreArea]
+set stripe_height [expr {([$core yMax] - [$core yMin]) / (2 * $scan_chains)}]
+set gate_sum [dict create]
+set gate_count [dict create]
+foreach unit $units {
+  lassign $unit domain x y members gate_net
+  set stripe [expr {int(($y - [$core yMin]) / $stripe_height)}]
+  dict incr gate_sum "$gate_net $stripe" $x
+  dict incr gate_count "$gate_net $stripe"
 }
 
 # Order domain by domain, core clock first so that every scan_in feeds a
-# core-clock flop, then along horizontal stripes in alternating direction
-set core [$block getCoreArea]
-set stripe_height [expr {([$core yMax] - [$core yMin]) / (2 * $scan_chains)}]
+# core-clock flop, then along horizontal stripes in alternating direction.
+# Inside a stripe the registers of one clock gate stay together, because
+# arrivals differ most between gated branches and every hop between them
+# would need hold buffers.
 set keyed {}
 foreach unit $units {
-  lassign $unit domain x y members
+  lassign $unit domain x y members gate_net
   set stripe [expr {int(($y - [$core yMin]) / $stripe_height)}]
+  set gate_x [expr {[dict get $gate_sum "$gate_net $stripe"] / [dict get $gate_count "$gate_net $stripe"]}]
   set along [expr {$stripe % 2 ? -$x : $x}]
-  lappend keyed [list [lsearch [list clk ring_clk] $domain] $stripe $along $members $domain]
+  set gate_along [expr {$stripe % 2 ? -$gate_x : $gate_x}]
+  lappend keyed [list [lsearch [list clk ring_clk] $domain] $stripe $gate_along $along $members $domain $gate_net]
 }
+set keyed [lsort -integer -index 3 $keyed]
+set keyed [lsort -index 6 $keyed]
 set keyed [lsort -integer -index 2 $keyed]
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
@@ -180,7 +198,7 @@ set keyed [lsort -integer -index 0 $keyed]
 # Cut into chains whose lengths differ by at most one flop
 set total 0
 foreach unit $keyed {
-  incr total [llength [lindex $unit 3]]
+  incr total [llength [lindex $unit 4]]
 }
 set chains {}
 set pending $keyed
@@ -190,14 +208,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while {[llength $members] < $target} {
     set room [expr {$target - [llength $members]}]
     set index 0
-    while {$index < [llength $pending] && [llength [lindex $pending $index 3]] > $room} {
+    while {$index < [llength $pending] && [llength [lindex $pending $index 4]] > $room} {
       incr index
     }
     if {$index == [llength $pending]} {
       error "scan: chain $chain can't be filled to $target flops"
     }
-    foreach inst [lindex $pending $index 3] {
-      lappend members [list $inst [lindex $pending $index 4]]
+    foreach inst [lindex $pending $index 4] {
+      lappend members [list $inst [lindex $pending $index 5]]
     }
     set pending [lreplace $pending $index $index]
   }
@@ -208,14 +226,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set latch_master [$db findMaster $lockup_latch]
 set report [open $out_dir/chains.rpt w]
 set latches 0
+set all_gate_changes 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_inst ""
   set previous_domain ""
   set domains {}
+  set previous_gate ""
+  set gate_changes 0
   foreach member $members {
     lassign $member inst domain
+    set gate_net [[$inst findITerm CLK] getNet]
+    if {$previous_gate ne "" && $gate_net ne $previous_gate} {
+      incr gate_changes
+    }
+    set previous_gate $gate_net
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
       $latch setLocation {*}[$previous_inst getLocation]
@@ -251,11 +277,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$previous_inst in $first_stages} {
     error "scan: chain $chain ends on synchronizer stage [$previous_inst getName]"
   }
-  puts $report [format "chain %2d length %5d clocks %-14s first %s last %s" $chain [llength $members] \
-    [join $domains ,] [[lindex $members 0 0] getName] [$previous_inst getName]]
+  puts $report [format "chain %2d length %5d gate changes %4d clocks %-14s first %s last %s" $chain [llength $members] \
+    $gate_changes [join $domains ,] [[lindex $members 0 0] getName] [$previous_inst getName]]
+  incr all_gate_changes $gate_changes
 }
 close $report
-puts "scan: $total flops in $scan_chains chains, $latches lockup latches"
+puts "scan: $total flops in $scan_chains chains, $latches lockup latches, $all_gate_changes changes of clock gate"
 
 # Drop tie cells left without loads
 foreach inst [$block getInsts] {
