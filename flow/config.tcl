@@ -121,10 +121,9 @@ set congestion_iterations 10
 set droute_end_iteration 64
 
 # Fill
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-}
+# Fill goes in after detailed routing. Decap cells carry M1 shapes that can
+# break spacing to routed wires there, so only plain fillers are used.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # IR feed points, where the chip grid's M8 straps of each net cross the M7
 # supply straps, at the pitch that the integration notes give
