@@ -142,7 +142,7 @@ check-floorplan-bad:
 # Bench, model and pictures
 BENCH_BUILD := $(BUILD)/bench
 BENCH_RUNS := workload partial idle mixed tiles window identity reset_core reset_ring backpressure
-.PHONY: bench model picture ci gplace ci-flow-checks
+.PHONY: bench model picture layout-picture ci gplace ci-flow-checks
 bench:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module denim_sci_tb \
 	  -Mdir $(BENCH_BUILD) -j $(NUM_CORES) $(RTL_FILES) tb/models/*.v tests/icg_model.v tb/denim_sci_tb.sv > $(BUILD)/bench.log 2>&1
@@ -158,6 +158,10 @@ picture:
 	echo "source flow/config.tcl; source flow/setup.tcl; load_stage place; write_def $(BUILD)/place/place.def" > $(BUILD)/place/def.tcl
 	$(OPENROAD) $(BUILD)/place/def.tcl > $(BUILD)/place/def.log 2>&1
 	klayout -zz -r flow/picture.py -rd def=$(BUILD)/place/place.def -rd png=$(BUILD)/place/place.png
+
+# Picture of the routed layout, for the run records
+layout-picture: $(BUILD)/final/final.gds
+	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(BUILD)/final/layout.png
 
 # Whole sign-off: the flow to GDS, the sign-off command in both modes at SS
 # and FF, then the project's own checks on the final views
