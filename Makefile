@@ -163,16 +163,19 @@ picture:
 layout-picture: $(BUILD)/final/final.gds
 	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(BUILD)/final/layout.png
 
-# Whole sign-off: the flow to GDS, the sign-off command in both modes at SS
-# and FF, then the project's own checks on the final views
+# Whole sign-off: the flow to GDS, then the sign-off command in both modes at
+# SS and FF beside the project's own checks on the final views
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT ?= $(BUILD)/signoff
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-command signoff-own
 signoff: $(BUILD)/final/final.gds
-	signoff run signoff/denim_sci.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log | tail -60
-	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory -j2 signoff-command signoff-own
 
-signoff-own:
+signoff-command: $(BUILD)/final/final.gds
+	signoff run signoff/denim_sci.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -60 $(BUILD)/signoff.log; exit $$status
+
+signoff-own: $(BUILD)/final/final.gds
 	$(MAKE) -k --no-print-directory check-own check-floorplan BUILD=$(BUILD) CLOCK_GATING_NETLIST=$(BUILD)/final/final.v \
 	  SLVT_DESIGN=$(BUILD)/final/final.odb FLOORPLAN_DESIGN=$(BUILD)/final/final.odb
 
