@@ -18,7 +18,7 @@ export NUM_CORES
 export RTL_FILES
 
 .PRECIOUS: $(BUILD)/%/inputs.sha
-.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts groute route final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts groute route eco final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
 all: place
 
 # Input hashes: a stage reruns when the content of its inputs changes. The
@@ -38,6 +38,7 @@ STAGE_INPUTS_place := flow/place.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_cts := flow/cts.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_groute := flow/groute.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_route := flow/route.tcl flow/setup.tcl
+STAGE_INPUTS_eco := flow/eco.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_final := flow/final.tcl flow/gds.py flow/setup.tcl constraints/func.sdc
 SETTINGS_END_synth := Floorplan
 SETTINGS_END_floorplan := Power grid
@@ -47,7 +48,8 @@ SETTINGS_END_gplace := Clock tree
 SETTINGS_END_place := Clock tree
 SETTINGS_END_cts := Global route
 SETTINGS_END_groute := Detailed route
-SETTINGS_END_route := Fill
+SETTINGS_END_route := ECO
+SETTINGS_END_eco := Fill
 SETTINGS_END_final := end of settings
 
 # Stages
@@ -84,9 +86,14 @@ route: $(BUILD)/route/route.odb
 $(BUILD)/route/route.odb: $(BUILD)/groute/groute.odb $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E "^route:|DRT-0199|ERROR"
 
+# Timing repair on the routed database, with the changed nets routed again
+eco: $(BUILD)/eco/eco.odb
+$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(BUILD)/eco/inputs.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log | grep -E "^eco:|^(wns|tns|worst)|DRT-0199|ERROR"
+
 # Fill, final database, netlist, DEF and SPEF, then the GDS
 final: $(BUILD)/final/final.gds
-$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(BUILD)/final/inputs.sha
+$(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E "^final:|^(wns|tns|worst)|ERROR"
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=denim_sci \

@@ -102,10 +102,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 
-# Timing repair after the tree and at global route, in ps. Hold repair keeps
-# 10 ps over the 8 ps uncertainty for the change from estimated to extracted
-# wires. Gated branches of the tree end up to 240 ps apart, so hold repair
-# needs about 17,000 buffers, over 10% of the cells.
+# Timing repair after the tree, in ps. Hold repair keeps 10 ps over the 8 ps
+# uncertainty for the change from estimated to extracted wires. Gated
+# branches of the tree end up to 240 ps apart, so hold repair needs about
+# 11,000 buffers, 7% of the cells.
 set setup_margin 0
 set cts_repair_tns 50
 set cts_repair_passes 10
@@ -119,6 +119,14 @@ set congestion_iterations 10
 
 # Detailed route
 set droute_end_iteration 64
+
+# ECO
+# Repair on the routed and extracted database, in ps. Run 6 read -104 ps of
+# setup and -28 ps of hold at global route, where no repair runs.
+set eco_setup_margin 0
+set eco_repair_passes 10
+set eco_hold_margin 5
+set eco_hold_buffer_percent 10
 
 # Fill
 # Fill goes in after detailed routing. Decap cells carry M1 shapes that can

@@ -1,0 +1,98 @@
+# Timing ECO on the routed database
+
+source flow/config.tcl
+source flow/setup.tcl
+set out_dir [stage_dir eco]
+load_stage route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $repair_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Time the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Note each cell's master and width, and each net's pins, to find what
+# repair changes
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set routed_widths [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_widths [$inst getName] [[$inst getMaster] getWidth]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair setup, then hold, on the extracted wires. New nets are timed
+# without wire until they are routed.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+
+# Legalize the new and resized cells, holding every other cell in place. A
+# change of threshold keeps the footprint and the pins, so such a cell stays.
+set moved {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_widths $name] || [dict get $routed_widths $name] != [[$inst getMaster] getWidth]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $moved] cells added or resized"
+
+# Take the wires off every net whose pins changed or moved
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+detailed_route -droute_end_iter $droute_end_iteration -output_drc $out_dir/route_drc.rpt -verbose 1
+
+global_connect
+write_db $out_dir/eco.odb
+puts "eco: wrote $out_dir/eco.odb"
