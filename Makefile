@@ -86,14 +86,16 @@ route: $(BUILD)/route/route.odb
 $(BUILD)/route/route.odb: $(BUILD)/groute/groute.odb $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E "^route:|DRT-0199|ERROR"
 
-# Timing repair on the routed database, with the changed nets routed again
+# Timing repair on the routed database, with the changed nets routed again.
+# It has not yet run on the whole design, so the final stage still reads the
+# routed database.
 eco: $(BUILD)/eco/eco.odb
 $(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log | grep -E "^eco:|^(wns|tns|worst)|DRT-0199|ERROR"
 
 # Fill, final database, netlist, DEF and SPEF, then the GDS
 final: $(BUILD)/final/final.gds
-$(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(BUILD)/final/inputs.sha
+$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E "^final:|^(wns|tns|worst)|ERROR"
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=denim_sci \
