@@ -89,6 +89,11 @@ set scan_place_density 0.62
 # Placement
 set place_density 0.62
 set place_padding 1
+
+# Legalization keeps one site free on each side of every cell. Without it,
+# run 6's buffers and hold buffers were packed to 95 to 98% in 10 um bins,
+# and its detailed route stalled near 2,600 violations.
+set detail_padding 1
 set timing_reweight_overflow 30
 set port_buffer BUFx4_ASAP7_75t_L
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement
 
 # Estimate clock wires on M5, which has 19 ohm/um against the platform's 51

@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

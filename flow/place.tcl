@@ -35,6 +35,7 @@ repair_timing -setup -repair_tns 0
 estimate_parasitics -placement
 
 # Legalize
+set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
