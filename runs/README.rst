@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Timing is at the SS corner with 5% OCV and 27 ps of setup uncertainty, from placement parasitic estimates at placement and from global-route estimates at global route. Hold is the worst hold slack at the same stage, before any hold repair at placement and after the clock tree stage's hold repair later on. Overflow is the global router's total after rip-up, and the DRC count is blank until a run completes detailed routing.
+Every run that decided something has a record beside this table. Timing is at the SS corner with 5% OCV and 27 ps of setup uncertainty, from placement parasitic estimates at placement and from global-route estimates at global route. Hold is the worst hold slack at the same stage, before any hold repair at placement and after the clock tree stage's hold repair later on. Overflow is the global router's total after rip-up. The DRC count is the detailed router's own count of violations, at the iteration named where a route did not finish, and blank where no detailed route ran.
 
 RTL freeze
 ----------
@@ -85,3 +85,13 @@ Table of runs
      -
      - 145,727
      - 24,181
+   * - `run6 <run6_full.rst>`_
+     - baf29de, 100fc1f
+     - global route; detailed route stopped in its eighth iteration
+     - -103.9
+     - -6.97
+     - -28.1
+     - 0
+     - 2,586 (router, seventh iteration)
+     - 144,955 placed
+     - 24,066 placed
