@@ -57,3 +57,41 @@ Iteration  Violations   Elapsed (minutes)
 =========  ===========  ==================
 
 From the fifth iteration on, each pass took ten minutes on about two of its twelve threads (CPU time over elapsed time), so the remaining violations sat in a few regions that the workers could not share. The run was stopped in its eighth iteration, after 2 hours 41 minutes, since it would not have ended within the session, and it gives no database. The router writes its markers only when it ends, so the route stage now writes them after every iteration (``-drc_report_iter_step``).
+
+Diagnosis
+---------
+
+Placement left no 10 um bin over 86% full (cell area over bin area, macros aside). After the clock tree stage, bins in the lanes' west end (x 70 to 100 um, y 50 to 80 um), around the sequencer (x 150 to 190 um, y 110 to 130 um) and under the reconstruction lane (x 180 to 200 um, y 160 to 180 um) were 95 to 98% full:
+
+=================  =================  ===================
+Bin (x, y, um)     After placement    After the tree
+=================  =================  ===================
+70, 70             under 73%          98.4%
+170, 120           under 73%          97.1%
+190, 160           under 73%          96.8%
+=================  =================  ===================
+
+Those bins hold 67 to 100 clock buffers each. The tree stage added 5,700 clock buffers (1,306 um2, almost all BUFx12), 2,123 dummy loads (267 um2) and 310 delay buffers, beside 10,995 hold buffers (802 um2) and 3,127 ``scan_en`` buffers, and legalization packed them against the placed cells with no space between. Every clock gate gets a subtree of its own with one to three BUFx12 levels, so areas with many gates collect many large buffers.
+
+The fix is in the legalization: placement, the clock tree stage and the ECO now keep one free site on each side of every cell when they legalize (``detail_padding``). Run 7 repeats the flow from placement with it. Smaller subtrees below the clock gates (BUFx4 and BUFx8 leaves, no dummy loads) are the next step if the padding alone does not bring the route down; splitting large gates into copies of at most 24 registers was tried on run 6's placement and gave no gain (-84.6 ps after repair against -70.1 ps, and about the same 610 ps of insertion).
+
+Not run: with no routed database, there is no extraction, GDS, whole sign-off, IR figure, view, or power and scan figure on a final netlist in this run.
+
+Power with the clock tree
+-------------------------
+
+``scripts/power.py --estimate`` ran on run 6's global-routed netlist (placement-estimated parasitics, TT corner), the first estimate with a clock tree. Both ratios now miss::
+
+    power: FAIL idle at 21.3% of full load, over 15%; partial at 48.4% of full load, over 45%:
+      full 45.746 mW, idle 9.732 mW (21.3%), partial 22.139 mW (48.4%), 1091 s
+
+=====================  ========  ========  =========
+Figure (mW)            Full      Idle      Partial
+=====================  ========  ========  =========
+Standard cells         45.7      9.7       22.1
+Clock network          16.4      7.1       10.4
+Sequential             15.2      2.4       6.7
+Combinational          14.2      0.2       5.0
+=====================  ========  ========  =========
+
+Run 3's estimate without a tree gave 8.9% and 40.9%. The tree is the difference. In idle the gated subtrees stop, but the 352 buffers to the clock gates, the 310 delay buffers that balance them and the 107 buffers of the register tree run on, all BUFx8 and BUFx12. Under load the gated subtrees add 5,241 buffers, almost all BUFx12, about six registers to a buffer, and 2,123 dummy loads. A leaner tree serves both the power ratios and the routing density.

@@ -18,8 +18,8 @@ The figures come from the runs named, whose records are in `runs/`. Run 6 took t
 | Block turnaround | at most 18 cycles | 18 (4x4 blocks 16) | `scripts/turnaround.py` | met |
 | Flops behind clock gates | at least 90% | 94.8% | `scripts/clock_gating.py` on the synthesized netlist | met at synthesis |
 | SLVT cells | at most 25% | 0.4% | `scripts/slvt_share.py` on run 5's placement | met at placement |
-| Idle power | at most 15% of full load | 8.9% (estimate) | `scripts/power.py` on run 3's placed netlist, no clock tree | open: needs the final netlist |
-| Partial-load power | at most 45% of full load | 40.9% (estimate) | as above | open: needs the final netlist |
+| Idle power | at most 15% of full load | 21.3% (estimate) | `scripts/power.py` on run 6's global-routed netlist with its clock tree, placement-estimated parasitics | missed: the always-running part of the clock tree takes 7.1 of the 9.7 mW |
+| Partial-load power | at most 45% of full load | 48.4% (estimate) | as above | missed: the gated subtrees hold 5,241 buffers and 2,123 dummy loads |
 | Static IR drop | at most 3% per rail | not measured | | open: needs the routed database |
 | Scan chains | 16 chains, shift through every chain | 16 of 16 pass | `scripts/scan_chains.py` on run 6's global-routed netlist, with the tree and hold buffers | open: needs the final netlist |
 | Control outputs known after reset | no X | none | `scripts/x_after_reset.py` | met |
