@@ -73,7 +73,7 @@ Bin (x, y, um)     After placement    After the tree
 
 Those bins hold 67 to 100 clock buffers each. The tree stage added 5,700 clock buffers (1,306 um2, almost all BUFx12), 2,123 dummy loads (267 um2) and 310 delay buffers, beside 10,995 hold buffers (802 um2) and 3,127 ``scan_en`` buffers, and legalization packed them against the placed cells with no space between. Every clock gate gets a subtree of its own with one to three BUFx12 levels, so areas with many gates collect many large buffers.
 
-The fix is in the legalization: placement, the clock tree stage and the ECO now keep one free site on each side of every cell when they legalize (``detail_padding``). Run 7 repeats the flow from placement with it. Smaller subtrees below the clock gates (BUFx4 and BUFx8 leaves, no dummy loads) are the next step if the padding alone does not bring the route down; splitting large gates into copies of at most 24 registers was tried on run 6's placement and gave no gain (-84.6 ps after repair against -70.1 ps, and about the same 610 ps of insertion).
+The fix is in the legalization: placement, the clock tree stage and the ECO now keep one free site on each side of every cell when they legalize (``detail_padding``). Run 7 repeats the flow from placement with it. Smaller subtrees below the clock gates (BUFx4 and BUFx8 leaves, no dummy loads) are the next step if the padding alone does not bring the route down; splitting large gates into copies of at most 24 registers was tried on run 6's placement and gave no gain (-84.6 ps after repair against -70.1 ps, and about the same 610 ps of insertion). A tree from a buffer list of BUFx4 and BUFx8 without dummy loads, tried on run 7's placement, still had 5,700 buffers, 4,700 of them BUFx12 (the root buffer's cell), so the buffer list alone does not shrink the subtrees.
 
 Not run: with no routed database, there is no extraction, GDS, whole sign-off, IR figure, view, or power and scan figure on a final netlist in this run.
 
