@@ -95,3 +95,13 @@ Table of runs
      - 2,586 (router, seventh iteration)
      - 144,955 placed
      - 24,066 placed
+   * - `run7 <run7_groute.rst>`_
+     - d8e6879
+     - global route; detailed route lost with its machine in the first iteration
+     - -136.2
+     - -9.55
+     - -23.9
+     - 0
+     -
+     - 144,955 placed
+     - 24,066 placed
