@@ -103,5 +103,5 @@ Table of runs
      - -23.9
      - 0
      -
-     - 144,955 placed
-     - 24,066 placed
+     - not recorded
+     - 35,656 after the tree
