@@ -122,6 +122,11 @@ set hold_buffer_percent 25
 # above-row SRAMs, and each rip-up iteration took about three minutes
 set congestion_iterations 10
 
+# Setup repair on global-route wires. Run 6 and run 7 lost 34 and 83 ps from
+# the tree's repair to global route, where no repair ran.
+set groute_repair_tns 50
+set groute_repair_passes 10
+
 # Detailed route
 set droute_end_iteration 64
 

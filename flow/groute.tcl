@@ -10,6 +10,9 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
+# Find the pin access points first, so that the guides lead to them
+pin_access
+
 # Route, with a congestion map for the record. The rip-up iterations are
 # bounded, so overflow that they leave goes on to the detailed router.
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
@@ -19,9 +22,19 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# No repair here. Hold repair on global-route parasitics made no progress in
-# 30 minutes on the full pass, so hold is left to the clock tree stage and
-# the ECO on the routed database.
+# Repair setup on the global-route wires, then legalize and route the
+# changed nets again. Hold is left to the clock tree stage and the ECO on the
+# routed database, since hold repair here made no progress in 30 minutes on
+# run 4.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $groute_repair_tns -max_passes $groute_repair_passes
+global_route -start_incremental
+set_placement_padding -global -left $detail_padding -right $detail_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 
 # The kit's technology LEF has no antenna rules, so this finds nothing to repair
 check_antennas -report_file $out_dir/antenna.rpt
