@@ -67,7 +67,8 @@
       "+test=identity",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=ties"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,7 +11,7 @@ sys.path.insert(0, HERE)
 import denim_model as model  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
-CASE_NAMES = ("workload", "partial", "mixed", "tiles", "window", "identity")
+CASE_NAMES = ("workload", "partial", "mixed", "tiles", "window", "identity", "ties")
 
 
 def flat(value, size):

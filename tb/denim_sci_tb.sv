@@ -1458,6 +1458,7 @@ module denim_sci_tb;
         gap_ref = 30;
       end
       "identity": case_name = "identity";
+      "ties": case_name = "ties";
       "reset_core": begin
         case_name = "mixed";
         opt_core_reset = 1'b1;

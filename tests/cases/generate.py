@@ -474,6 +474,48 @@ def case_identity(rng):
     return [model.code_tile(config, planes, splits, candidates, cdf_bank(rng, 0.5, 0.5))]
 
 
+def case_ties(rng):
+    tiles = []
+    glyphs = glyph_set(rng, 12)
+    state = {"copy": None}
+
+    def tie_candidates(tile_cells):
+        def candidates(block):
+            rate0 = vector_rate(rng)
+            bounds = vector_bounds(block, tile_cells)
+            state["copy"] = None
+            if bounds_empty(bounds):
+                return model.Candidate(invalid_vector(rng, block, tile_cells), invalid_vector(rng, block, tile_cells),
+                                       rate0, vector_rate(rng))
+
+            # Offer one vector twice, lane 3 level with lane 2 or one rate step ahead
+            state["copy"] = random_vector(rng, bounds)
+            return model.Candidate(state["copy"], state["copy"], rate0, rate0 - rng.randint(0, 1))
+        return candidates
+
+    def noisy_copy(background, noise):
+        def source(block, candidate, coder):
+            if state["copy"] is None:
+                return [background[block.plane][block.y + i][block.x:block.x + block.size] for i in range(block.size)]
+            reference = coder.copy_prediction(block, state["copy"])
+            return [[clip(value + rng.randint(-noise, noise)) for value in row] for row in reference]
+        return source
+
+    # Tile of 8 cells in 4x4 blocks, copies with noise so that the copy lanes code nonzero levels
+    layout = [("text", (0, 0, 32, 32)), ("pattern", (32, 0, 64, 32, 6, 5))]
+    background = screen_planes(rng, 8, 4, layout, glyphs)
+    config = legal_config(lam=256, qstep=12, lane_en=0b1111, tile_cells=8)
+    tiles.append(model.code_tile(config, noisy_copy(background, 6), [True] * 32, tie_candidates(8),
+                                 cdf_bank(rng, 0.55, 0.5)))
+
+    # Tile of 6 cells where the rate decides, so that the cost table of the second CDF bank shows
+    layout = [("columns", (0, 0, 24, 24)), ("rows", (24, 0, 48, 24))]
+    background = screen_planes(rng, 6, 3, layout, glyphs)
+    config = legal_config(lam=3000, qstep=24, lane_en=0b1111, tile_cells=6)
+    tiles.append(model.code_tile(config, noisy_copy(background, 12), split_flags(rng, 18, 6), tie_candidates(6),
+                                 cdf_bank(rng, 0.3, 0.85)))
+    return tiles
+
 CASES = [
     ("workload", 11, case_workload,
      "Screen content (text, flat areas, bars, a repeated pattern), split cells with six 8x8 cells, "
@@ -493,6 +535,9 @@ CASES = [
     ("identity", 16, case_identity,
      "QSTEP 1000 with QRECIP 66 and residuals of 125 and 250, so 4x4 blocks dequantize values of "
      "1000 and 2000"),
+    ("ties", 17, case_ties,
+     "Both vectors equal with equal rates or lane 3 one rate step ahead, copies with noise, and a "
+     "second tile at LAMBDA 3000 whose decisions follow its own CDF bank"),
 ]
 
 
