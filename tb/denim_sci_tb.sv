@@ -194,6 +194,10 @@ module denim_sci_tb;
   longint rec_last_cycle = -1;
   longint last_y4_cycle = -1000;
   bit rec_hold = 1'b0;
+  bit lvl_hold = 1'b0;
+  bit idle_armed = 1'b0;
+  logic [63:0] idle_data [0:2];
+  int reset_edges = 0;
   bit drain_mode = 1'b0;
 
   // Reset and progress state
@@ -614,6 +618,8 @@ module denim_sci_tb;
       return 1'b1;
     if (stream == REC && rec_hold)
       return 1'b0;
+    if (stream == LVL && lvl_hold)
+      return 1'b0;
     if (opt_random_ready)
       return chance(60);
     return 1'b1;
@@ -683,6 +689,15 @@ module denim_sci_tb;
     out_next[stream]++;
   endfunction
 
+  // An output register loads data only with a beat. The reset's first edge may still load a beat
+  // in flight as it clears valid, so the sample that shows that edge is not judged.
+  function automatic void check_idle_data(int stream, bit valid, logic [63:0] data);
+    if (idle_armed && !valid && reset_edges != 2 && data !== idle_data[stream])
+      fail($sformatf("%s data changed from %016h to %016h with valid low%s", stream_name(stream),
+                     idle_data[stream], data, core_in_reset ? " during reset" : ""));
+    idle_data[stream] = data;
+  endfunction
+
   // Core clock edge
   function automatic void sample_core();
     bit any_ready;
@@ -724,6 +739,13 @@ module denim_sci_tb;
                      lvl_valid));
       quiet_reported = 1'b1;
     end
+
+    // Check idle outputs, in reset too
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    check_idle_data(DEC, ibc_dec_valid, {48'd0, ibc_dec_data});
+    check_idle_data(REC, rec_valid, rec_data);
+    check_idle_data(LVL, lvl_valid, lvl_data);
+    idle_armed = 1'b1;
 
     // Judge no output beat while the core is in reset
     if (core_in_reset)
@@ -1216,7 +1238,15 @@ module denim_sci_tb;
     // Keep ring packets in flight across the core reset
     id_ident = ring_queue(8'h80, 8'h0F, 8'hEE, 1'b1, 8'h5C);
     id_lambda = ring_queue(8'h80, 8'h00, 8'hEE, 1'b0, 8'h00);
-    repeat (16) core_step();
+    repeat (4) core_step();
+
+    // Stall the level port on a block's last beat until the next block's first beat waits behind it
+    while (!exp_lvl[out_next[LVL]][51])
+      core_step();
+    lvl_hold = 1'b1;
+    repeat (12) core_step();
+    if (!lvl_valid)
+      fail("no level beat waiting when the core reset is asserted");
 
     inputs_hold = 1'b1;
     rst_n = 1'b0;
@@ -1232,7 +1262,9 @@ module denim_sci_tb;
     core_step();
     ready_quiet = 1'b1;
     out_quiet = 1'b1;
-    repeat (24) core_step();
+    repeat (4) core_step();
+    lvl_hold = 1'b0;
+    repeat (20) core_step();
 
     // Restart every stream from its first beat
     for (int stream = 0; stream < 3; stream++) begin
