@@ -212,6 +212,7 @@ module denim_sci_tb;
   bit run_active = 1'b0;
   bit ring_program_done = 1'b0;
   bit core_reset_done = 1'b0;
+  bit restart_untiled = 1'b0;
   longint release_cycle = 0;
   longint start_cycle = 0;
   longint last_progress_cycle = 0;
@@ -766,6 +767,8 @@ module denim_sci_tb;
         ibc_cand_valid = cand_allowed(cand_next);
         if (ibc_cand_valid)
           ibc_cand_data = cand_mem[cand_next];
+        if (ibc_cand_valid && restart_untiled && cand_next == 0)
+          ibc_cand_data[0] = 1'b0;
       end
       if (!src_valid || src_sent) begin
         src_valid = src_allowed(src_next);
@@ -1278,12 +1281,14 @@ module denim_sci_tb;
     cdf_next = 0;
     cand_due = 0;
     src_due = 0;
+    // The first cell after a core reset is a tile start whatever its tile bit says
+    restart_untiled = 1'b1;
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     inputs_hold = 1'b0;
     core_ready_seen = 1'b0;
     release_cycle = cycle;
-    note("core reset released, candidate and source beats offered at once");
+    note("core reset released, candidate and source beats offered at once, the first without its tile bit");
     repeat (3) core_step();
     ready_quiet = 1'b0;
     out_quiet = 1'b0;
