@@ -19,6 +19,16 @@ The RTL is frozen at commit 954193c, after the timing fixes that run 3's placeme
 - the edge-entry compare of lane 0's right-column store stuck at 1 (``denim_lane.v``)
 - one bit of the sequencer's position count reset value inverted (``denim_sequencer.v``)
 
+Each survivor was since run by hand, on a copy of the RTL with its one change, through the bench's eleven runs. Four fail now: lane 3's carry and CDF bank 1's clock in ``ties``, the skid reset and the ``fresh`` flag kept through a reset in ``reset_core``. Five cannot change a port, and their outputs equal the unmutated RTL's in every cycle of every run:
+
+- Bank V's read register: the edge predictor drives ``we`` low only for a prefetch read, which also raises ``ce``, so ``ce & ~we`` equals ``~we``. Yosys proves the edge predictor with its wrappers equivalent.
+- ``d0_valid`` in the enable of the D1 registers: they then load every cycle, but D0 changes only with ``cost_valid``, so they hold the same values whenever ``d1_valid`` is high, and every reader qualifies them by it.
+- Lane 0's lambda load: the copy loads whenever it differs from the shadow, so loading it every cycle gives the same value. Yosys proves lane 0 equivalent.
+- The right-column entry compare: the bench already catches it at places 0 and 1. From place 2 on, the next block's sample lands in the store at least one cycle after the decision has read the entry, 13 cycles after a 4x4 block's first pair at L9 against 12, and 37 against 36 after an 8x8 block's.
+- ``pos_count``'s reset value: it is loaded at every tile start, and no beat is decoded between a reset and the first tile start.
+
+The window's row bound adds a read of a patch that no select uses, after the reads that the block needs. It only delays queued writes, so ``ref_ready`` differs in a few cycles (132 of 17,462 in ``workload``), with every other output equal in every cycle and the rate at 2000. The interface lets ready fall at any time, so no bench check can catch it.
+
 Table of runs
 -------------
 
