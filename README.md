@@ -35,7 +35,7 @@ You need the installed `signoff` command (the project's sign-off), Yosys with `r
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on that database, the own checks with their bad inputs, and the scan shift check on the placed netlist. It ends with a line `N passed, N failed`; the last run (commit baf29de), from a clean clone with an empty HOME, passed 17 of 17 steps in 44 minutes on 8 cores with other jobs on the machine |
-| `make bench` | Builds the bench with Verilator and runs its ten runs |
+| `make bench` | Builds the bench with Verilator and runs its eleven runs |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make final` also writes the netlist, DEF, SPEF and GDS |
 | `make eco` | Setup and hold repair on the routed database, with the changed nets routed again. It is not yet in the chain: `make final` reads the routed database |
 | `make layout-picture` | Picture of M2 to M9 of the final GDS, for the run records |
