@@ -6,7 +6,7 @@ set out_dir [stage_dir final]
 load_stage route
 set block [ord::get_db_block]
 
-# Fill the empty sites, with decaps first
+# Fill the empty sites
 filler_placement $fill_cells
 global_connect
 check_placement
