@@ -128,7 +128,11 @@ set groute_repair_tns 50
 set groute_repair_passes 10
 
 # Detailed route
-set droute_end_iteration 64
+# The route stops after eight iterations, so that a route that has not
+# converged still gives a database to check. Run 8's first attempt was at
+# 2,279 violations after eight, most of them in the cost table's read muxes,
+# and lost about 12% an iteration.
+set droute_end_iteration 8
 
 # ECO
 # Repair on the routed and extracted database, in ps. Run 6 read -104 ps of
