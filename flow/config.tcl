@@ -145,7 +145,9 @@ set eco_hold_buffer_percent 10
 # Fill
 # Fill goes in after detailed routing. Decap cells carry M1 shapes that can
 # break spacing to routed wires there, so only plain fillers are used.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold needs fillers of its own (DPL-0050), since repair swaps
+# some cells to SLVT.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # IR feed points, where the chip grid's M8 straps of each net cross the M7
 # supply straps, at the pitch that the integration notes give
