@@ -128,10 +128,10 @@ set groute_repair_tns 50
 set groute_repair_passes 10
 
 # Detailed route
-# The route stops after eight iterations, so that a route that has not
-# converged still gives a database to check. Run 8's first attempt was at
-# 2,279 violations after eight, most of them in the cost table's read muxes,
-# and lost about 12% an iteration.
+# The route stops after iteration 8, the ninth, so that a route that has
+# not converged still gives a database to check. Run 8 ended there at 1,850
+# violations, most of them in the cost table's read multiplexers, and was
+# losing about 15% an iteration.
 set droute_end_iteration 8
 
 # ECO
