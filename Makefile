@@ -100,7 +100,7 @@ $(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(BUILD)/final/inputs.sha
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=denim_sci \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="fakeram_.*" \
-	  -rd def=$(BUILD)/final/final.def -rd out=$@ 2>&1 | tee $(BUILD)/final/gds.log | grep "^gds:"
+	  -rd def_file=$(BUILD)/final/final.def -rd out=$@ 2>&1 | tee $(BUILD)/final/gds.log | grep "^gds:"
 
 # Hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty model per
 # corner, each corner in a session of its own

@@ -1,6 +1,6 @@
 # GDS merge
 #
-# Run as: klayout -zz -r flow/gds.py -rd tech=LYT -rd lefs="..." -rd def=DEF
+# Run as: klayout -zz -r flow/gds.py -rd tech=LYT -rd lefs="..." -rd def_file=DEF
 #         -rd cells="GDS ..." -rd top=NAME -rd out=GDS -rd empty=REGEX
 
 import re
@@ -17,8 +17,8 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
-print(f"gds: reading {def}")
-layout.read(def, options)
+print(f"gds: reading {def_file}")
+layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
 
 # Empty the cell abstracts so that the kit's layouts replace them
