@@ -52,6 +52,9 @@ set macro_area 0.0
 set total_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # Skip fill cells, which take only the space that nothing else uses
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set total_area [expr {$total_area + $area}]
   if {[$master isBlock]} {
