@@ -115,3 +115,13 @@ Table of runs
      -
      - not recorded
      - 35,656 after the tree
+   * - `run8 <run8_full.rst>`_
+     - a8c1df0, e5894b5, 813f274
+     - detailed route stopped after iteration 8; final, GDS and the whole sign-off; setup, hold and DRC from the sign-off's extraction
+     - -112.1
+     - -2.62
+     - -110.2 (shift), -25.2 (func)
+     - 0
+     - 1,850 (router); 28 (sign-off DRC)
+     - 144,812 placed
+     - 24,065 placed
