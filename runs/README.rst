@@ -29,6 +29,8 @@ Each survivor was since run by hand, on a copy of the RTL with its one change, t
 
 The window's row bound adds a read of a patch that no select uses, after the reads that the block needs. It only delays queued writes, so ``ref_ready`` differs in a few cycles (132 of 17,462 in ``workload``), with every other output equal in every cycle and the rate at 2000. The interface lets ready fall at any time, so no bench check can catch it.
 
+Run 8's whole sign-off drew the mutants again from the same RTL and caught 29 of 30 overall and 17 of 20 in control logic. Its survivors are the window's row bound, ``d0_valid`` and the right-column entry compare above, and one more that the new draw brought in: the window's ``p2_valid`` stuck at 0 as the condition that loads ``last_lo``, which still wants a better test. The equivalence proofs of the survivors were not tried, since they ran out of memory at 12 jobs.
+
 Table of runs
 -------------
 

@@ -39,7 +39,7 @@ Idle (of full)                   9.6 (20.9%)   7.4 (18.0%)
 Partial (of full)                22.0 (48.0%)  19.0 (46.1%)
 ===============================  ============  ============  ============
 
-Smaller tree buffers cut the clock network's power from 16.2 to 11.4 mW at full load and from 7.0 to 4.8 mW in idle, but neither ratio comes under its limit, and B's hold repair stopped at -61.4 ps (RSZ-0064). Its worst hold path ends on a scan input behind a BUFx4 leaf buffer of the register tree that takes 95.7 ps to drive its cluster. C was not estimated. Run 8 goes on with A, the tree of runs 6 and 7, since it alone met hold and came closest to setup. In idle, 4.8 mW of B's 7.4 mW is the clock network and 2.4 mW the registers and clock gates that it reaches, so the next tree keeps the always-running part small (BUFx4 root and delay buffers, no BUFx12 in the trunk) with leaf buffers strong enough for the register tree's clusters.
+Smaller tree buffers cut the clock network's power from 16.2 to 11.4 mW at full load and from 7.0 to 4.8 mW in idle, but neither ratio comes under its limit, and B's hold repair stopped at -61.4 ps (RSZ-0064). Its worst hold path ends on a scan input behind a BUFx4 leaf buffer of the register tree that takes 95.7 ps to drive its cluster. C was not estimated. A fourth tree, D, with BUFx4 root and delay buffers, BUFx8 leaf buffers and no BUFx12 in the trunk (``-buf_list`` of BUFx4 and BUFx8), had 672 um2 of tree buffers and up to 645 ps of insertion, read -58.0 ps (TNS -0.27 ns) after repair, and also stopped hold repair short, at -52.7 ps with 13,568 hold buffers. Its power was not estimated. Run 8 goes on with A, the tree of runs 6 and 7, since it alone met hold and came closest to setup. In idle, 4.8 mW of B's 7.4 mW is the clock network and 2.4 mW the registers and clock gates that it reaches, so the next tree keeps the always-running part small (BUFx4 root and delay buffers, no BUFx12 in the trunk) with leaf buffers strong enough for the register tree's clusters.
 
 Global route
 ------------
