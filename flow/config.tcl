@@ -210,8 +210,8 @@ set eco_hold_buffer_percent 10
 # is the last route before the GDS, so it gets more iterations than the main
 # route. It stops early once no violation is left. Run 16's main route left
 # 213 violations after iteration 8, the last iterations taking about a
-# minute each.
-set eco_droute_end_iteration 16
+# minute each, and its ECO route went from 9 to 3 in iterations 15 and 16.
+set eco_droute_end_iteration 24
 
 # Fill
 # Fill goes in after detailed routing. Decap cells carry M1 shapes that can

@@ -89,10 +89,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets, each released through its own synchronizer"
 
-# The chain that passes from clk to ring_clk ends on a ring-domain register
+# The chain that passes from clk to ring_clk ends on the ring node's output
+# port register (u_ring_out_port in runs 16 and 17). A pattern that matches
+# no crossing fails the check, so u_regs is not listed.
 [[crossing]]
 scheme = "static"
-from = ["u_regs.*", "u_ring*"]
+from = ["u_ring*"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "scan_out carries no functional data and is only read in shift mode, where both clocks come from the tester"
