@@ -206,6 +206,14 @@ set eco_repair_passes 10
 set eco_hold_margin 5
 set eco_hold_buffer_percent 10
 
+# Port registers that the tree clocks more than port_clock_window ps ahead
+# of the mean arrival get a buffer on their clock, in ps. Sign-off allows
+# 5% of the period (44.45 ps), and the window leaves 15 ps of that for the
+# ECO's route.
+set port_clock_window 30
+set port_clock_buffer BUFx4_ASAP7_75t_L
+set port_clock_rounds 3
+
 # The ECO routes the repaired design again from a new global route, and it
 # is the last route before the GDS, so it gets more iterations than the main
 # route. It stops early once no violation is left. Run 16's main route left
