@@ -212,3 +212,13 @@ Table of runs
      - 3 (router and sign-off routing); sign-off DRC clean on its 120 windows, LVS clean
      - 144,719 placed
      - 24,147 placed
+   * - `run17 <run17_full.rst>`_
+     - 038f059 to detailed route, 0e7fac1 ECO
+     - ECO route to 1 router violation after iteration 24; final, GDS and the whole sign-off (``make signoff``, every check, SIGNOFF OPEN with 24 passed); setup, hold and DRC from the sign-off
+     - -89.5
+     - -4.55
+     - -28.9 at FF, -7.9 at SS (both modes)
+     - 113 (global route), 88 (ECO route)
+     - 1 (router and sign-off routing); sign-off DRC and LVS clean
+     - 144,196 placed
+     - 24,085 placed

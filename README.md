@@ -2,34 +2,35 @@
 
 Denim-SCI is the screen-content intra mode-decision and reconstruction path of an AV1 encoder core. For every 4x4 or 8x8 block of 8-bit 4:4:4 video it evaluates horizontal and vertical prediction with block DPCM and two intra block-copy vectors in four lanes, two samples a cycle, picks the cheapest by `(SSE << 8) + lambda x rate`, and emits the winner's reconstruction and levels. It is one flat ASAP7 block with nine SRAM macros, clocked at 1.125 GHz (889 ps) at the SS corner.
 
-![Routed block of run 16, M2 to M9 of its GDS](runs/layout_run16.png)
+![Routed block of run 17, M2 to M9 of its GDS](runs/layout_run17.png)
 
 The block is **not signed off**. The status of each target is in the table below, and open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one.
 
 ## Targets
 
-The figures come from run 16 unless another run is named; its record is `runs/run16_full.rst`. Run 16 took the RTL of commit 0002439 from synthesis to GDS with the flow of commit 7d41dd8 to global route, the route bound of commit d45746b and the ECO of commit 29506a1. Its main route left 213 router violations after iteration 8; the ECO repaired hold in func and shift on its extraction and routed the design again from a new global route, to 3 router violations after iteration 16. The whole sign-off on that GDS (`signoff run signoff/denim_sci.toml --record`, run by the commands of `make signoff` on commit 158e0f8's configuration) was killed when the machine's memory ran out after 86 minutes, before its routing, macros, goals and record checks reported, so it gave no verdict and `runs/signoff.csv` still holds run 8's figures. A routing-only run on the same database (`signoff run --only routing`, its own output folder) then found 3 rule violations and no short, the router's last three. Of the checks that reported, DRC and LVS passed on the routed GDS, and slack, electrical, clocks and crossings stand open in `signoff/pending`. The synthesized netlist that the layout came from was overwritten by a second synthesis of the same inputs before the sign-off ran, so its size, equivalence and gate-level checks read the second synthesis (151,621 cells against 152,302). The flow's own timing of the ECO and final stages saw no wire at either corner; read into each corner, its extraction gives sign-off's figures exactly, and commit 5a3cb62 fixes that for the next run. Commit 52466d4 adds buffers to long clock leaves, judged at global route only.
+The figures come from run 17 unless another run is named; its record is `runs/run17_full.rst`. Run 17 took the RTL of commit 0002439 from synthesis to GDS with the flow of commit 038f059 to the detailed route and the ECO of commit 0e7fac1 (the ECO's timing reads the extraction into both corners, the tree splits long clock leaves, and early port registers get a clock buffer). Its main route left 127 router violations after iteration 8; the ECO repaired slew, setup and hold on its extraction and routed the design again from a new global route, to one router violation after iteration 24. The whole sign-off on that GDS, `make signoff` (`signoff run signoff/denim_sci.toml --record` beside the project's own checks), ran every check in both modes at SS, TT and FF, and `runs/signoff.csv` holds its record. Routing the whole design again after the repair undid part of it: the ECO left -12.0 ps of setup and +5.0 ps of hold, and the final database reads -89.5 ps and -28.9 ps, which the flow's own final timing and sign-off agree on. The ECO's route now keeps the ECO's guides (committed after run 17, not yet run).
 
 | Target (the specification's) | Bound | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup, every mode, SS and FF, extracted, 5% OCV | met | -300.2 ps at SS, 378 endpoints, -14.71 ns in all | `signoff` slack | open: led by lane 3's replay read through long AND-gate wires; the ECO timed no wire (fixed for the next run) |
-| Hold, every mode, SS and FF | met | -127.3 ps at FF in both modes (1,020 endpoints), -99.6 ps at SS; shift output hold -10.6 ps on `scan_out[15]` | `signoff` slack | open: the ECO's hold repair timed no wire |
+| Setup, every mode, SS and FF, extracted, 5% OCV | met | -89.5 ps at SS, 221 endpoints, -4.55 ns in all | `signoff` slack | open: led by lane 3's cost-table read (`l5_address_q` to `l6_entry`); the ECO's repair was undone in part by the new route |
+| Hold, every mode, SS and FF | met | -28.9 ps at FF in both modes (229 endpoints, -1.35 ns), -7.9 ps at SS (1 endpoint) | `signoff` slack | open: as above |
 | Sustained rate | 2000 samples per 1000 cycles | 2000 | bench `workload` (`FIGURE samples_per_kcycle`) | met |
 | Block turnaround | at most 18 cycles | 18 (4x4 blocks 16) | `scripts/turnaround.py` | met |
 | Flops behind clock gates | at least 90% | 94.4% | `scripts/clock_gating.py` on the final netlist | met |
-| SLVT cells | at most 25% | 1.2% | `scripts/slvt_share.py` on the final database | met |
-| Idle power | at most 15% of full load | 22.6% (estimate) | `scripts/power.py` on the final netlist with the final SPEF, TT | missed: the always-running part of the clock tree takes 9.1 of the 11.9 mW |
-| Partial-load power | at most 45% of full load | 48.9% (estimate) | as above | missed |
-| Static IR drop | at most 3% per rail | 0.68% VDD, 0.64% VSS (4.78 mV) at 72.7 mW, with the specification's 19.8 mW of SRAM power added | `signoff` ir | met (an upper estimate) |
-| Routing, DRC and LVS | no class of error beyond a stock block's | 3 rule violations (M3 and M4 spacing) and no short on the wires; DRC clean on the 120 windows drawn; LVS clean | `signoff` routing (run alone), drc and lvs | open: the three spacing faults that the ECO's route left |
-| Clock tree | slew at most 60 ps at TT; port registers near the mean arrival | 438.1 ps on 406 clock pins; port registers up to 71.9 ps off against 44.45 ps | `signoff` clocks | open: leaf nets over 100 um long; the leaf split of commit 52466d4 is not yet routed |
+| SLVT cells | at most 25% | 1.3% | `scripts/slvt_share.py` on the final database | met |
+| Idle power | at most 15% of full load | 21.9% (estimate) | `scripts/power.py` on the final netlist with the final SPEF, TT | missed: the clock tree above the clock gates (leaf, delay and trunk buffers) and the flops behind no gate run in idle |
+| Partial-load power | at most 45% of full load | 48.8% (estimate) | as above | missed |
+| Static IR drop | at most 3% per rail | 0.64% VDD, 0.78% VSS (5.45 mV) at 71.9 mW, with the specification's 19.8 mW of SRAM power added | `signoff` ir | met (an upper estimate) |
+| Routing, DRC and LVS | no class of error beyond a stock block's | 1 rule violation (M4 spacing at CDF bank 0's `ram_rdata[0]`) and no short; DRC clean; LVS clean | `signoff` routing, drc and lvs | open: the two CDF banks abut, and a gap between them is committed, not yet run |
+| Clock tree | slew at most 60 ps at TT; port registers within 44.45 ps of the mean arrival | 251.2 ps on 225 clock pins; 1 of 1,101 port registers off, by 50.7 ps at SS | `signoff` clocks | open: long clock nets that the leaf split did not reach; one cost-table register late |
+| Slew, capacitance | Liberty's and the SDC's limits | 269 pins over the slew limit at SS (39 at TT), worst 1.48 ns; 2 pins over capacitance | `signoff` electrical | open: the worst 16 are flops on one tie cell's net across the lanes |
 | Scan chains | 16 chains, shift through every chain | 16 of 16 pass | `scripts/scan_chains.py` on the final netlist | met |
 | Control outputs known after reset | no X | none | `scripts/x_after_reset.py` | met |
-| Function, coverage, mutants | `signoff` function checks | PASS (bench, coverage, mutants) | `signoff` in run 16's whole run | met |
-| Equivalence, gate-level simulation | `signoff` logic checks | PASS: final netlist equal to the second synthesis, bench passes on both | `signoff` in run 16's whole run | met, against the second synthesis |
-| Size | 100,000 planned cells, at most 1.5 times that at synthesis, buffers and ties aside | 151,621 (second synthesis) and 152,302 (run 16's), buffers and ties included; 144,719 placed | `signoff` size | within the bar |
+| Function, coverage, mutants | `signoff` function checks | PASS (bench, coverage, mutants) | `signoff` in run 17's whole run | met |
+| Equivalence, gate-level simulation, crossings | `signoff` logic checks | PASS | `signoff` in run 17's whole run | met |
+| Size | 100,000 planned cells, at most 1.5 times that at synthesis, buffers and ties aside | 151,621 at synthesis, buffers and ties included; 144,196 placed | `signoff` size | within the bar |
 
-Power figures rest on the SRAMs' typical-only views and are estimates. The block is flat, so there is no hierarchy to time flat. The hand-off views of run 16 (`make views`: Liberty at SS and FF, each corner in a session of its own, LEF, SDC, netlist, SPEF, GDS) were written by the target's commands; they carry the timing misses above.
+Power figures rest on the SRAMs' typical-only views and are estimates. The block is flat, so there is no hierarchy to time flat. The hand-off views of run 17 (`make views`: Liberty at SS and FF, each corner in a session of its own, LEF, SDC, netlist, SPEF, GDS) were written by the target's commands; they carry the timing misses above.
 
 ## Using the repository
 
