@@ -49,6 +49,7 @@ set max_placed_utilization 0.75
 set window_banks {fakeram_256x64 {*u_window_bank0*} {*u_window_bank1*} {*u_window_bank2*} {*u_window_bank3*}}
 set above_banks {fakeram_256x128 {*u_above_y*} {*u_above_u*} {*u_above_v*}}
 set cdf_banks {fakeram_256x64 {*u_cdf_bank0*} {*u_cdf_bank1*}}
+set cdf_bank_gap 0.54
 
 # Pin edges by port-name prefix
 set pin_edges {
@@ -118,6 +119,9 @@ set ibc_port_inset 2.0
 # Placement
 set place_density 0.62
 set place_padding 1
+
+# Each constant load gets a tie cell of its own, tie_separation um away
+set tie_separation 0
 
 # Global placement keeps the cost table's box at half density, so that the
 # read multiplexers spread over it with room for their wires. Detailed

@@ -5,9 +5,8 @@
 # of its own: it found no access point on a scan enable pin that no repair
 # had touched (DRT-1231), and after the functional repair it stopped on
 # 1,352 untouched nets whose wires it could not connect. So every signal
-# wire is taken off, and the design is routed again from a new global route,
-# as the route stages do, in two sessions: ECO_ROUTE_STEP=global, then
-# ECO_ROUTE_STEP=detail.
+# wire is taken off and the design is routed again, in two sessions:
+# ECO_ROUTE_STEP=global, then ECO_ROUTE_STEP=detail.
 
 source flow/config.tcl
 source flow/setup.tcl
@@ -26,11 +25,21 @@ if {$::env(ECO_ROUTE_STEP) eq "global"} {
     }
   }
   puts "eco_route: took the wires off $removed nets"
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  pin_access
-  global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $out_dir/congestion.rpt -verbose
+
+  # Keep the guides. The ECO's incremental global route leaves one on every
+  # net that it changed, and the others are the main route's, so each net
+  # keeps the path that the ECO timed. Run 17 routed again from a new global
+  # route here, and its final timing read -89.5 ps of setup and -28.9 ps of
+  # hold where the ECO had left -12.0 ps and +5.0 ps.
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco_route: $unguided nets have no guide"
+  }
   global_connect
   write_db $out_dir/guided.odb
   puts "eco_route: wrote $out_dir/guided.odb"

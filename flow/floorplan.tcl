@@ -112,19 +112,28 @@ foreach {left right} $banks {
 
 # CDF banks stacked on the east edge from the south-east corner, facing
 # west. The above-row banks line up beside them, so no pocket of rows is
-# left behind a bank where logic would sit cut off from its unit.
+# left behind a bank where logic would sit cut off from its unit. The banks
+# stand cdf_bank_gap apart: abutted in runs 16 and 17, every M4 wire to
+# bank 0's rd_out[0], 0.048 um above its lower edge, broke the spacing to
+# bank 1. The gap's rows are blocked.
 set master [lindex $cdf_banks 0]
 set banks [lmap pattern [lrange $cdf_banks 1 end] {find_macro $master $pattern}]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set cdf_x [site_west [expr {$core_x1 - $bank_width}]]
-set stack_height [expr {[llength $banks] * $bank_height}]
 set cdf_y0 $core_y0
-set y [expr {$cdf_y0 + $stack_height}]
-foreach bank $banks {
-  set y [expr {$y - $bank_height}]
+set y $cdf_y0
+set bank_tops {}
+foreach bank [lreverse $banks] {
   put_macro $bank $cdf_x $y R0
+  set placed_y [expr {double([lindex [$bank getLocation] 1]) / $dbu}]
+  lappend bank_tops [expr {$placed_y + $bank_height}]
+  if {[llength $bank_tops] > 1} {
+    odb::dbBlockage_create $block [expr {round($cdf_x * $dbu)}] [expr {round([lindex $bank_tops end-1] * $dbu)}] \
+      [expr {round($core_x1 * $dbu)}] [expr {round($placed_y * $dbu)}]
+  }
+  set y [expr {$placed_y + $bank_height + $cdf_bank_gap}]
 }
-set cdf_y1 [expr {$cdf_y0 + $stack_height}]
+set cdf_y1 [lindex $bank_tops end]
 lappend channels [list [expr {$cdf_x - $macro_channel}] $cdf_y0 $cdf_x $cdf_y1]
 
 # Above-row banks on the south edge, east half, facing west with a channel

@@ -18,6 +18,16 @@ remove_buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer
 
+# Give each constant load a tie cell of its own beside it. Synthesis maps
+# every constant to a single cell, and in run 17 one TIELOx1 drove the port
+# lvl_data[54] and 16 flops across the four lanes, with 1.49 ns of slew at
+# their pins, which repair leaves alone on a tie cell's net.
+foreach tie [list $tie_low_cell $tie_high_cell] {
+  lassign $tie master port
+  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$master/$port
+}
+
 # Screen the cost table's box to half density for global placement
 lassign $cost_table_screen box_x0 box_y0 box_x1 box_y1
 set dbu [$block getDefUnits]
