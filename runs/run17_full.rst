@@ -211,4 +211,15 @@ Power at TT from the gate-level simulation of the final netlist with its SPEF: f
 After run 17
 ------------
 
-Three changes are committed after run 17 and have not run through the flow: the ECO's route keeps the guides of the ECO's incremental global route instead of a new global route, with a check that every net of more than one pin has a guide (on run 17's shift ECO database, 167,337 of 167,352 nets had guides and the 15 others were not examined); placement gives each constant load a tie cell of its own (``repair_tie_fanout``); and the floorplan leaves 0.54 um between the CDF banks, with the gap's rows blocked (tried on the floorplan stage alone: bank 0 at y 44.736 um). The clock slews still over 60 ps, the idle power and the one late port register were not looked into further.
+Three changes are committed after run 17 and have not run through the flow: the ECO's route keeps the guides of the ECO's incremental global route instead of a new global route, with a check that every net of more than one pin has a guide (on run 17's shift ECO database, 167,337 of 167,352 nets had guides and the 15 others were not examined); placement gives each constant load a tie cell of its own (``repair_tie_fanout``); and the floorplan leaves 0.54 um between the CDF banks, with the gap's rows blocked (tried on the floorplan stage alone: bank 0 at y 44.736 um). A trial placement on run 17's netlist, outside the flow, ran the floorplan, scan and placement stages with these changes: placement inserted 28 TIELO and 4 TIEHI cells and ended at WNS -11.5 ps (run 17: -9.0 ps).
+
+Clock slew
+~~~~~~~~~~
+
+A script outside the flow read the clock-pin slews of run 17's final database at SS, with its SPEF read into each corner: 123 register and macro clock pins over 80 ps, on 24 nets, in three groups.
+
+- The clock pins of all nine SRAMs, 232 to 277 ps. Each wrapper's access gate is an ICGx1 that drives the macro's clock pin alone.
+- Nets of the gated subtrees whose BUFx12 drives 9 to 23 sinks over 41 to 195 um (``clknet_3_4_0__142222_``: 15 sinks over 104 um, up to 254 ps, lane 0's L8 registers). The leaf split of commit 52466d4 did not reach them.
+- The two largest groups of early port registers, 21 sinks each on the ECO's BUFx4, 83 and 85 ps.
+
+Stronger access gates, the split applied to every net of the gated subtrees, and a larger buffer for large groups of port registers are the next changes for the clock check. The idle power and the one late port register were not looked into further.
