@@ -618,11 +618,11 @@ module denim_lane #(
       reg [15:0]  replay_pred;
       reg [15:0]  replay [0:127];
 
-      // Load the pointer only on reset or a pair at L0, so that synthesis
-      // puts it behind a clock gate like the entries it selects
       always @(posedge clk) begin
-        if (!reset_n | l0_valid)
-          replay_slot <= reset_n ? {replay_slot[126:0], replay_slot[127]} : 128'd1;
+        if (!reset_n)
+          replay_slot <= 128'd1;
+        else if (l0_valid)
+          replay_slot <= {replay_slot[126:0], replay_slot[127]};
       end
 
       (* keep *)

@@ -597,19 +597,11 @@ module denim_sequencer (
     else if (bc_valid)
       write_index <= write_index + 7'd1;
 
-  // Load the write enables only while a pair is written or one has just
-  // been, so that synthesis can gate their clock
-  reg replay_write;
-
   always @(posedge clk)
     if (!reset_n)
-      replay_write <= 1'b0;
+      replay_we <= 128'd0;
     else
-      replay_write <= bc_valid;
-
-  always @(posedge clk)
-    if (!reset_n | bc_valid | replay_write)
-      replay_we <= {127'd0, bc_valid & reset_n} << write_index;
+      replay_we <= {127'd0, bc_valid} << write_index;
 
   generate
     // Keep the data copies apart in synthesis
