@@ -157,7 +157,7 @@ The chains are stitched by location after a rough placement, core-clock register
 Clock gating
 ------------
 
-Synthesis infers a clock gate for each group of registers that share a load enable (``clockgate`` in the synthesis script), so lane stages are gated by their valid and multiplier operands are held at zero outside valid cycles by the same enables. The slot pointers of the predictor replay buffers and the write enables of the source replay buffer load only on reset or when they change, so that they too sit behind gates. The window's row selects stay on a free clock: an enable on them (a compare of each select with its last value) put 3,529 global-route overflows over the window in run 19, against 6 there in run 17. The IBC port registers stay off every gate (section "Floorplan").
+Synthesis infers a clock gate for each group of registers that share a load enable (``clockgate`` in the synthesis script), so lane stages are gated by their valid and multiplier operands are held at zero outside valid cycles by the same enables. The slot pointers of the predictor replay buffers, the write enables of the source replay buffer and the window's row selects stay on the free clock. Enables on them were tried in run 19: the row selects' enable (a compare of each select with its last value) put 3,529 global-route overflows over the window, against 6 there in run 17, and with the other two alone the source replay read lost 460 ps at global route, so all three were withdrawn. The IBC port registers stay off every gate (section "Floorplan").
 
 The tree above the gates runs in every load. A gate at the root of each lane and large unit, enabled by the unit's work in flight, was tried on run 18's tree and withdrawn. The tree balances every register to the deepest gated branch, so such a gate's clock arrives a whole subtree (about 560 ps at SS) before the registers that compute its enable, and the enables of the lane gates missed setup by up to 263 ps. The port registers' mean arrival moved up with it, and the source port's inputs missed by 291 ps. The run record gives the figures.
 

@@ -73,7 +73,7 @@ Clock gate cells                       1,143                 1,159
 
 The bench's eleven runs pass, the turnaround check still reads 18 cycles, and ``signoff run --only lock,design,bench``, ``--only coverage`` (100% of lines, 99.7% of branches) and ``--only mutants`` pass. Two of the mutant survivors lie in the new enables: ``core_rst_q`` inverted, which holds every unit gate open, and the quantizer terms of lane 0's copy compare stuck at 0, since the lane's first pair also wakes it ahead of the copy's first use. Neither changes an output, so only a test that watches the unit clocks can catch them. Power has not been estimated again, since that needs the flow to the final stage, and the unit gates' enables have not been timed.
 
-Run 18 built the tree of this RTL and was stopped there (``runs/run18_cts.rst``). The tree balances every register to the deepest gated branch, so the unit gates' clocks arrived a whole subtree before the registers that compute their enables: the enables of the lane gates missed setup by up to 263 ps after the tree's repair, and the source port's inputs by 291 ps, since the registers' mean arrival rose to about 800 ps at SS. The unit gates were withdrawn. The enables of the three free-running groups stay, since they change no clock structure, and the ``wake`` run stays in the bench. The unit-clock check written for the gates was not merged, since it probes gates that no longer exist.
+Run 18 built the tree of this RTL and was stopped there (``runs/run18_cts.rst``). The tree balances every register to the deepest gated branch, so the unit gates' clocks arrived a whole subtree before the registers that compute their enables: the enables of the lane gates missed setup by up to 263 ps after the tree's repair, and the source port's inputs by 291 ps, since the registers' mean arrival rose to about 800 ps at SS. The unit gates were withdrawn. The enables of the three free-running groups stayed for run 19, and were withdrawn after its global routes (commits 8a56509 and 6ba7634), so the RTL is again run 17's. The ``wake`` run stays in the bench. The unit-clock check written for the gates was not merged, since it probes gates that no longer exist.
 
 Table of runs
 -------------
