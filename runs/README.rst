@@ -31,16 +31,25 @@ The window's row bound adds a read of a patch that no select uses, after the rea
 
 Run 8's whole sign-off drew the mutants again from the same RTL and caught 29 of 30 overall and 17 of 20 in control logic. Its survivors are the window's row bound, ``d0_valid`` and the right-column entry compare above, and one more that the new draw brought in: the window's ``p2_valid`` stuck at 0 as the condition that loads ``last_lo``, which still wants a better test. The equivalence proofs of the survivors were not tried, since they ran out of memory at 12 jobs.
 
-Run 17's whole sign-off drew the mutants from the RTL of commit 0002439 and caught 28 of 30 overall and 18 of 20 in control logic. Its survivors are the window's row bound and the right-column entry compare above, the load of ``last_lo`` on ``p2_valid`` again, and bit 7 of cost-table entry 63 stuck at 1 at read port 6, which serves lane 3. The bench's twelfth run, ``wake``, catches the last two. Each was run by hand on a copy of the RTL with its one change, through the twelve runs. For ``last_lo`` the copy keeps ``last_lo`` instead of loading ``p2_lo``, and ``next_base`` still loads as before, since the mutant lies in the logic of ``last_lo`` alone.
+Run 17's whole sign-off drew the mutants from the RTL of commit 0002439 and caught 28 of 30 overall and 18 of 20 in control logic. Its survivors are the window's row bound and the right-column entry compare above, the load of ``last_lo`` on ``p2_valid`` again, and bit 7 of cost-table entry 63 stuck at 1 at read port 6, which serves lane 3. The bench's twelfth run, ``wake``, catches the last two, so with the RTL back to run 17's the same draw leaves the first two. Each of the four was run by hand on a copy of the RTL with its one change, through the twelve runs as ``make bench`` builds them, and for the row bound and the entry compare the ports of every cycle were also compared with those of the unmutated RTL. The draw changes a single generate instance of each line, which its mutated netlist names: the row bound of bit 8 in bank 0's read mask (vector 0, patch row 4 or 5, first patch column), and the entry compare for entry 1 at place 4 in lane 0. The copies change that instance alone. For ``last_lo`` the copy keeps ``last_lo`` instead of loading ``p2_lo``, and ``next_base`` still loads as before, since the mutant lies in the logic of ``last_lo`` alone.
 
 ==================================  ==============  ===========================================================================================
 Mutant                              Runs that fail  First error
 ==================================  ==============  ===========================================================================================
 ``last_lo`` not loaded on p2_valid  ``wake``        the fetch stopped at reference beat 338 while the core idled, cell 10's area ends at beat 360
 cost entry 63, bit 7, port 6        ``wake``        dec beat 588 (tile 2): got 4e0e, expected 4e0f
+row bound, bank 0, mask bit 8       none            no beat differs, and ``ref_ready`` differs in 337 of 17,462 cycles of ``workload``
+entry compare, entry 1, place 4     none            no port differs in any cycle of the twelve runs
 ==================================  ==============  ===========================================================================================
 
-The other eleven runs pass on both copies, and all twelve pass on the unmutated RTL. ``last_lo`` is the start of the area that the last issued block may read. While a block waits in the window's queue the fetch is bounded by that block's area instead, so the fault shows only when the core idles with the fetch held back. The ``wake`` run stops the candidates before cell 10 of its first tile and the fetch at the end of cell 9's area, lets the core idle for 400 cycles, and then expects the fetch to take cell 10's whole area (through reference beat 360) before the next candidate beat. The unmutated RTL takes 434 beats there, and the mutated copy takes 2 and stops. The cost-table fault changes only an entry whose bit 7 is 0, which needs a symbol probability of at least 256/32768. The third tile of the ``wake`` case moves that share onto symbol 63 and lets lane 3 win by one rate step while coding levels of 63, so any change of that entry in lane 3 hands the block to lane 2. The mutant draw was not run again through the sign-off.
+The other eleven runs pass on the ``last_lo`` and cost-table copies, all twelve pass on the other two, and all twelve pass on the unmutated RTL. ``last_lo`` is the start of the area that the last issued block may read. While a block waits in the window's queue the fetch is bounded by that block's area instead, so the fault shows only when the core idles with the fetch held back. The ``wake`` run stops the candidates before cell 10 of its first tile and the fetch at the end of cell 9's area, lets the core idle for 400 cycles, and then expects the fetch to take cell 10's whole area (through reference beat 360) before the next candidate beat. The unmutated RTL takes 434 beats there, and the mutated copy takes 2 and stops. The cost-table fault changes only an entry whose bit 7 is 0, which needs a symbol probability of at least 256/32768. The third tile of the ``wake`` case moves that share onto symbol 63 and lets lane 3 win by one rate step while coding levels of 63, so any change of that entry in lane 3 hands the block to lane 2. The mutant draw was not run again through the sign-off.
+
+No check against the model can catch the last two, for these reasons.
+
+- Entry compare, entry 1, place 4. Place 4 holds row 4 of an 8x8 block's right column. A 4x4 block has rows 0 to 3, and the edge predictor takes only places 0 to 3 of a 4x4 winner. With the fault every 8x8 block in lane 0 also writes its row 4 sample into entry 1. For the 8x8 block that owns entry 1, an earlier block's write comes before its own, which lands 19 cycles after its first pair at L9. The next block's first pair reaches L9 at least 32 cycles after that first pair, so its row 4 sample lands 51 or more cycles after the owner's first pair, while the decision reads the entry 36 cycles after it. The lanes and the decision never stall, so no gap, backpressure or order of inputs moves these cycles, and a core reset puts the write and read pointers back on entry 0 together. The fault therefore never reaches a port. In the twelve runs the copy's ports equal the unmutated RTL's in every cycle, and the nearest foreign write lands 15 cycles after the read.
+- Row bound, bank 0, mask bit 8. The bit asks for patch row 4 or 5 of vector 0 in the first patch column. With the fault it is set whenever bit 0 of the same bank is set, and bit 0 is always picked first. Row 5 has no place in the patch store. Row 4 is read only by a block of five patch rows, and for such a block the bit is set anyway whenever it asks for row 4, so the extra read fills a patch that the fetched block never selects. Every later block of the buffer fetches each patch that it reads. The one block that could still read the patch is the previous 8x8 block of the same buffer, at an odd row offset and in its last row. A fetch into that buffer starts when that block has at most six pairs left at IS, its last select of that row is loaded four cycles later, and the extra patch is written five cycles after the start at the earliest, one cycle after that select. Every sample, cost and beat is therefore unchanged. What changes is the time of bank 0, since the extra read delays a queued write by a cycle and can lengthen a fetch by one. This shows at ``ref_ready``, and where the stimulus follows the readies, as in ``backpressure`` (18,045 cycles on the copy against 17,955), in the cycles of later beats, with their data equal. The interface lets ready fall at any time and bounds no latency, so it leaves both free. The one timing that it does promise, the rate with every input offered at once, stays at 2000 samples per 1000 cycles in ``workload``, and bank 0 then serves at most five reads of a 4x4 block in its eight cycles beside two writes.
+
+No formal proof was tried for either.
 
 After freeze
 ~~~~~~~~~~~~
