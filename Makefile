@@ -128,7 +128,7 @@ VIEWS := $(BUILD)/views
 views:
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "views: $$file is missing"; exit 1; }; done
 	@mkdir -p $(VIEWS)
-	for view in slow fast func shift abstract; do \
+	for view in slow fast slow_early fast_early func shift abstract; do \
 	  VIEW=$$view $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$$view.log 2>&1 || { tail -20 $(VIEWS)/views_$$view.log; exit 1; }; \
 	  grep -E "^views:|^abstract_pins:" $(VIEWS)/views_$$view.log || { echo "views: the $$view session wrote nothing"; exit 1; }; \
 	done
