@@ -56,7 +56,8 @@ def tcl_list(items):
 
 # Look for every view
 views = {kind: "%s/denim_sci%s" % (args.views, kind)
-         for kind in ["_slow.lib", "_fast.lib", "_func.sdc", "_shift.sdc", ".lef", ".v", ".spef", ".gds"]}
+         for kind in ["_slow.lib", "_fast.lib", "_slow_early.lib", "_fast_early.lib", "_func.sdc", "_shift.sdc", ".lef",
+                      ".v", ".spef", ".gds"]}
 if args.lef:
     views[".lef"] = args.lef
 for path in views.values():
@@ -64,7 +65,7 @@ for path in views.values():
         fail("%s is missing" % path)
 if failures:
     sys.exit(1)
-print("check_views: found the eight views in %s" % args.views, flush=True)
+print("check_views: found the %d views in %s" % (len(views), args.views), flush=True)
 
 # Read the project's outline, pin edges and libraries
 settings = subprocess.run(["tclsh"], input="""
@@ -273,6 +274,7 @@ def compare(corner, flat_lines, references, top_constraints, constants, ports):
     lines = tool(STA, "model_%s" % corner, """
 foreach lib {%s} { read_liberty $lib }
 read_liberty {%s}
+read_liberty -min {%s}
 read_verilog %s/top.v
 link_design denim_sci_top
 %s
@@ -284,7 +286,8 @@ foreach port [get_ports *] {
   puts "model [get_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
 }
 puts "check_views: done"
-""" % (tcl_list(libs[corner]), views["_%s.lib" % corner], work, "\n".join(top_constraints), "\n".join(delays)))
+""" % (tcl_list(libs[corner]), views["_%s.lib" % corner], views["_%s_early.lib" % corner], work,
+       "\n".join(top_constraints), "\n".join(delays)))
     model = slacks(lines, "model")
     if not model:
         fail("no model timing at %s" % corner)
