@@ -134,24 +134,26 @@ Hand-off views
 
 ``make views`` writes the views from the final database as it stands into ``build/denim_sci/views/``, reading the Liberty of one corner in each OpenROAD session. No flow stage runs.
 
-=========================  ==============================================================
-View                       Content
-=========================  ==============================================================
-``denim_sci.gds``          layout, with the SRAM macros as empty cells for your own merge
-``denim_sci.lef``          abstract: outline, signal and supply pins, M1 to M7 blocked except at each pin and its spacing
-``denim_sci.v``            netlist of the final database, with scan chains
-``denim_sci.spef``         parasitics of the final database
-``denim_sci_func.sdc``     functional constraints, standing alone
-``denim_sci_shift.sdc``    scan shift constraints, standing alone
-``denim_sci_slow.lib``     timing model at SS, 0.63 V and 100 C
-``denim_sci_fast.lib``     timing model at FF
-=========================  ==============================================================
+==============================  ==============================================================
+View                            Content
+==============================  ==============================================================
+``denim_sci.gds``               layout, with the SRAM macros as empty cells for your own merge
+``denim_sci.lef``               abstract: outline, signal and supply pins, M1 to M7 blocked except at each pin and its spacing
+``denim_sci.v``                 netlist of the final database, with scan chains
+``denim_sci.spef``              parasitics of the final database
+``denim_sci_func.sdc``          functional constraints, standing alone
+``denim_sci_shift.sdc``         scan shift constraints, standing alone
+``denim_sci_slow.lib``          timing model at SS, 0.63 V and 100 C
+``denim_sci_slow_early.lib``    early timing model at SS, for the min analysis
+``denim_sci_fast.lib``          timing model at FF
+``denim_sci_fast_early.lib``    early timing model at FF, for the min analysis
+==============================  ==============================================================
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The supply pins are the M7 straps. Each SDC reads in OpenSTA without any other file, and its port budgets name the register whose clock arrival they count from (``-reference_pin``).
 
-Each timing model holds setup and hold checks from every input to its clock, clock-to-output arcs for both ``clk`` and ``ring_clk``, and the insertion delay of each clock. The models are written at nominal delay and without port driving cells, so your top supplies the BUFx4 drivers and its own 5% OCV derates. Use the slow model for setup and the fast model for hold, each in an analysis of its own corner. With both loaded in one analysis, the fast model takes the slow clock-to-output and hides hold misses. The six inputs ``ibc_cand_data[7:2]`` reach no register and have no arc. The reset bounds and the false path on ``scan_out`` live only in the SDC.
+Each timing model holds setup and hold checks from every input to its clock, clock-to-output arcs for both ``clk`` and ``ring_clk``, and the insertion delay of each clock. The models are written at nominal delay and without port driving cells, so your top supplies the BUFx4 drivers and its own 5% OCV derates. Use the slow model for setup and the fast model for hold, each in an analysis of its own corner. With both loaded in one analysis, the fast model takes the slow clock-to-output and hides hold misses. Read each corner's early model after its model with ``read_liberty -min``. OpenSTA's model writer keeps only the late clock-to-output, and the early arrivals come up to 23 ps sooner at nominal delay, because the min analysis takes each cell pin at the low end of its capacitance range. Each clock-to-output arc gives the block's own arrival at the SDC's port load, the port wire inside the block included, and only the output buffer's share follows a different load. The six inputs ``ibc_cand_data[7:2]`` reach no register and have no arc. The reset bounds and the false path on ``scan_out`` live only in the SDC.
 
-``make check-views`` reads the views as the top does: the LEF's outline, pin edges and obstructions, each mode's SDC on the netlist and SPEF with no unmatched object, and each corner's model in a small top, whose port slack is compared with the flat timing of the block within 8 ps. On run 17's database the LEF and both SDCs passed, and the inputs agreed within 7 ps. The outputs did not: the model was up to 21.7 ps optimistic on clock-to-output hold (``lvl_data[35]`` at SS) and 17.4 ps on setup (``rec_data[4]``), so the check fails. Until that is resolved, time the output ports on the flat netlist and SPEF. ``make check-views-bad`` plants a pin on the wrong edge, an open layer and a wider outline in a copy of the LEF, and passes only if the check fails for each.
+``make check-views`` reads the views as the top does: the LEF's outline, pin edges and obstructions, each mode's SDC on the netlist and SPEF with no unmatched object, and each corner's model in a small top, whose port slack is compared with the flat timing of the block within 8 ps. On run 17's database, ``make views`` and ``make check-views`` passed the LEF and both SDCs, and the models agreed with the flat timing within 7 ps on the inputs at both corners and within 2.5 ps on the outputs at FF. At SS, the two ``ring_clk`` handshake outputs stay over the tolerance (``ring_in_ready`` and ``ring_out_valid``, +9.1 ps on setup and -8.2 ps on hold), because the model's arcs were written with an ideal edge at the ``ring_clk`` port and take no clock slew, so the check fails. Time those two ports on the flat netlist and SPEF. ``make check-views-bad`` plants a pin on the wrong edge, an open layer and a wider outline in a copy of the LEF, and passes only if the check fails for each.
 
 Sign-off status
 ---------------
