@@ -14,7 +14,7 @@ The block is **not signed off**. Its best routed database is still run 17's, and
 - idle power 21.9% and partial-load power 48.8% of full load at TT, against 15% and 45% (run 17, estimates);
 - the hand-off models' output arcs, up to 21.7 ps optimistic against the flat timing, over the view check's 8 ps (run 17).
 
-Runs 18 and 19 tried the next fixes and stopped before a routed database: unit clock gates at the root of each lane (withdrawn, since the tree clocked them 560 ps before the registers that enable them), and enables on the window's row selects (withdrawn, since they crowded the window and left 3,529 global-route overflows). Without both, run 19's third global route left 374 overflows over the reconstruction lane and -522.9 ps on the sequencer's source replay read, worse than run 17, so it was not routed. Open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. A second change, from commit 36cca31 on, puts a clock gate at the root of each lane, the decision, the reconstruction lane and the cost table, since run 17's power estimates missed the idle and partial-load bounds. It has been synthesized but not yet taken through the flow.
+Runs 18 and 19 tried the next fixes and stopped before a routed database: unit clock gates at the root of each lane (withdrawn, since the tree clocked them 560 ps before the registers that enable them), and enables on the window's row selects, the source replay write enables and the lane replay pointers (withdrawn, since they crowded the window with 3,529 global-route overflows and then cost the source replay read 460 ps). Open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. From commit 6ba7634 on, the RTL is again the one of that commit.
 
 ## Targets
 
@@ -54,7 +54,7 @@ You need the installed `signoff` command (the project's sign-off), Yosys with `r
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-shift`, `make groute`, `make route`, `make eco`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make cts-shift` repairs hold in shift mode after the clock tree. `make eco` repairs slew, setup and hold in `func` and then hold in `shift` on the routed and extracted database, and then routes the design again on the guides of its incremental global route. `make final` reads the ECO's database and also writes the netlist, DEF, SPEF and GDS |
 | `make layout-picture` | Picture of M2 to M9 of the final GDS, for the run records |
 | `make floorplan-picture` | Picture of the placed macros, cells, clock tree cells and clock gates of the final DEF, without routing |
-| `make views` | Hand-off views from the final database as it stands (no flow stage runs): GDS, LEF, netlist, SPEF, an SDC for each of `func` and `shift`, and a Liberty model for each of SS and FF, each model and SDC in an OpenROAD session of its own |
+| `make views` | Hand-off views from the final database as it stands (no flow stage runs): GDS, LEF, netlist, SPEF, an SDC for each of `func` and `shift`, and a Liberty model and an early model for the min analysis for each of SS and FF, each model and SDC in an OpenROAD session of its own |
 | `make check-views` | Reads the views as the SoC top does: the LEF's outline, pin edges and obstructions, each mode's SDC on the netlist and SPEF, and each corner's Liberty model in a small top against the flat timing. `make check-views-bad` must see it fail on a bad LEF |
 | `make signoff` | The flow to GDS, then `signoff run signoff/denim_sci.toml --record` on every check in both modes, beside the project's own checks on the final views. Run only one make at a time on a build folder, and give the sign-off the machine's memory alone: its routing check took 16 GB in run 16 |
 | `make model` | Runs the reference model's tests and regenerates the test cases |
