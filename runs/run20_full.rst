@@ -50,3 +50,28 @@ Hold at global route, func (ps)            -65.2           -66.3               -
 =========================================  ==============  ==================  ==============
 
 The flow starts the detailed route without a gate on the overflow, so the route started with 155 overflows, more than run 17's 113, which its router had cleared.
+
+Detailed route
+--------------
+
+The detailed route was first killed by the machine's memory in its second iteration (``Out of memory: Killed process 11407 (openroad.bin)``, 29.9 GB resident), when a CI run and a views session were started beside it. ``make signoff NUM_CORES=14`` was then started again in the same build folder, so synthesis to global route kept their databases (each stage's input hashes were unchanged), and the route and everything after it ran on 14 threads. The first iteration gave the same 101,849 violations at both thread counts. The route ended after iteration 8 with 123 violations (run 17: 127)::
+
+    [INFO DRT-0199]   Number of violations = 101849.
+    [INFO DRT-0199]   Number of violations = 29928.
+    [INFO DRT-0199]   Number of violations = 3545.
+    [INFO DRT-0199]   Number of violations = 123.
+
+ECO
+---
+
+The functional ECO read the route's extraction into both corners. Before repair, setup read -129.5 ps (TNS -4.88 ns) and hold -61.8 ps (run 17: -108.8 and -59.6 ps). It inserted 193 buffers on 283 slew nets, delayed the early port registers with 18 buffers in four rounds, and then repaired setup to -39.6 ps and hold to +5.0 ps with 3,820 hold buffers. The shift ECO added 1,457 hold buffers and ended at +5.0 ps::
+
+    port_clocks: 1102 port registers, mean arrival of clk 504.7 ps
+    port_clocks: round 4, 1 leaf nets with early port registers, 31.4 ps early to 62.9 ps late
+    port_clocks: port registers still early after 3 rounds
+    wns max -39.6
+    worst slack min 5.0
+
+The port-clock step only delays early registers, and its latest port register stays 62.9 ps late, over the 44.45 ps window. In run 17 the one late port register was ``u_cost_table.entry[81][2]``, which is the first register of scan chain 5: ``scan_in[5]`` reaches its scan input through ``input425``, so the sign-off counts it as a port register in every mode. It is clocked through the cost table's gated subtree, about 50 ps after the mean. A chain that starts and ends on registers of the free clock near the pins would take the cost table out of the port window. This was not changed in run 20.
+
+Every net had a guide after the ECO's incremental global route (``eco_route: 0 nets have no guide``, where run 17 left 15), and the ECO route took the wires off all 160,401 nets and routed them again on those guides.
