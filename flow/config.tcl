@@ -231,11 +231,6 @@ set port_clock_rounds 3
 # minute each, and its ECO route went from 9 to 3 in iterations 15 and 16.
 set eco_droute_end_iteration 24
 
-# A net that the ECO left without a guide is guided over the box of its
-# pins, grown by guide_margin um, on every layer up to guide_top_layer
-set guide_margin 2.0
-set guide_top_layer M5
-
 # Fill
 # Fill goes in after detailed routing. Decap cells carry M1 shapes that can
 # break spacing to routed wires there, so only plain fillers are used.
