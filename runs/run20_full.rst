@@ -75,3 +75,32 @@ The functional ECO read the route's extraction into both corners. Before repair,
 The port-clock step only delays early registers, and its latest port register stays 62.9 ps late, over the 44.45 ps window. In run 17 the one late port register was ``u_cost_table.entry[81][2]``, which is the first register of scan chain 5: ``scan_in[5]`` reaches its scan input through ``input425``, so the sign-off counts it as a port register in every mode. It is clocked through the cost table's gated subtree, about 50 ps after the mean. A chain that starts and ends on registers of the free clock near the pins would take the cost table out of the port window. This was not changed in run 20.
 
 Every net had a guide after the ECO's incremental global route (``eco_route: 0 nets have no guide``, where run 17 left 15), and the ECO route took the wires off all 160,401 nets and routed them again on those guides.
+
+ECO route, stopped
+------------------
+
+The ECO route on the kept guides did not converge, and it was stopped in iteration 7, about 85 minutes in, with 13,066 violations left by iteration 6 (``route_drc.rpt-6.rpt``). Run 17's route from a new global route had left 208 at the same point::
+
+    Iteration        Run 17 (new global route)     Run 20 (ECO's guides)
+    0                91,504                        147,701
+    1                25,939                        61,200
+    3                2,716                         24,022
+    4                734                           17,827
+    6                208                           13,066
+
+Of the 13,066 violations, 5,662 are end-of-line keep-outs, 3,569 shorts and 1,294 metal spacings, on M2 to M4 above all. They lie in two regions: 8,658 at x 120 to 150 um and y 150 to 210 um, north of the cost table toward the window, and 3,025 at x 90 to 120 um and y 60 to 120 um, on the west side of the cost table, where the main global route had its overflow column. The ECO's incremental global route, whose guides these are, reroutes only the nets that the ECO changed and runs no rip-up over the whole design. That is the likely reason why the crowding that the main route's rip-up had spread came back with the ECO's 5,500 or so new buffers. It was not measured, since the incremental route writes no congestion report. Commit 5a5459b routes the ECO's design from a new global route again, as run 17 did. That costs part of the ECO's repair (run 17: -12.0 ps after the ECO, -89.5 ps on the final database), and holding the repair needs a route that keeps the untouched wires, which failed on run 16's database (DRT-1231).
+
+No final database, GDS or sign-off came from run 20, so run 17's database stays the best routed one, and the views, power figures and sign-off figures are still run 17's.
+
+=========================================  ==============  ==============
+Figure                                     Run 17          Run 20
+=========================================  ==============  ==============
+Main route violations after iteration 8    127             123
+ECO setup before repair (ps)               -108.8          -129.5
+ECO setup after repair (ps)                -12.0           -39.6
+ECO hold after repair (ps)                 +5.0            +5.0
+Nets without a guide after the ECO         15              0
+ECO route violations after iteration 6     208             13,066 (stopped)
+=========================================  ==============  ==============
+
+Not checked: power, the clock figures and the sign-off, since no final database exists. The ECO route of commit 5a5459b was not run on this database in this record.
