@@ -290,3 +290,13 @@ Table of runs
      - not run
      - 144,305 placed
      - 24,130 placed
+   * - `run20 <run20_full.rst>`_
+     - 6ba7634 (``make signoff`` on a clean clone)
+     - ECO route, stopped in iteration 7 with 13,066 violations on the ECO's incremental guides; main route to 123 violations after iteration 8
+     - -89.5 (global route), -39.6 (after the ECO's repair)
+     - -1.06 (global route), -0.04 (ECO)
+     - 9,229 hold buffers at the tree; -51.7 ps at global route, +5.0 ps after the ECO
+     - 155 (global route)
+     - 123 (main route)
+     - 145,088 placed
+     - 24,174 placed
