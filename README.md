@@ -4,7 +4,7 @@ Denim-SCI is the screen-content intra mode-decision and reconstruction path of a
 
 ![Floorplan of run 17: macros in blue, cells in grey, clock tree cells in red and clock gates in orange](runs/floorplan_run17.png)
 
-The block is **not signed off**. Its best routed database is still run 17's, and these misses stand, each with its best figure. Not every one has had three attempts yet: the gap between the CDF banks, a tie cell for each load and the ECO route on the ECO's own guides are committed and have not reached a routed database, and the views' output arcs have had none.
+The block is **not signed off**. Its best routed database is still run 17's, and these misses stand, each with its best figure. Run 20 carried the gap between the CDF banks, a tie cell for each load and the ECO route on the ECO's own guides to the ECO route, which did not converge (13,066 violations after seven iterations) and was stopped, so those fixes are still not shown on a layout.
 
 - setup -89.5 ps at SS and hold -28.9 ps at FF (run 17), against met in every mode;
 - clock slew 251.2 ps at TT against 60 ps, and one port register 50.7 ps late against 44.45 ps (run 17);
@@ -12,13 +12,13 @@ The block is **not signed off**. Its best routed database is still run 17's, and
 - 269 pins over the slew limit and 2 over capacitance at SS (run 17);
 - one M4 spacing fault at CDF bank 0 (run 17);
 - idle power 21.9% and partial-load power 48.8% of full load at TT, against 15% and 45% (run 17, estimates);
-- the hand-off models' output arcs, up to 21.7 ps optimistic against the flat timing, over the view check's 8 ps (run 17).
+- the hand-off models' `ring_clk` handshake outputs, 9.1 ps optimistic on setup and 8.2 ps on hold at SS against the flat timing, over the view check's 8 ps (run 17's database, views of commit 016ff75).
 
-Runs 18 and 19 tried the next fixes and stopped before a routed database: unit clock gates at the root of each lane (withdrawn, since the tree clocked them 560 ps before the registers that enable them), and enables on the window's row selects, the source replay write enables and the lane replay pointers (withdrawn, since they crowded the window with 3,529 global-route overflows and then cost the source replay read 460 ps). Open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. From commit 6ba7634 on, the RTL is again the one of that commit.
+Run 20 (`runs/run20_full.rst`), a whole `make signoff` on a clean clone of commit 6ba7634, reached global route with 155 overflows and -89.5 ps, the main route with 123 violations and the ECO with -39.6 ps of setup and +5.0 ps of hold, and its ECO route on the ECO's incremental guides then stalled. The ECO route now starts from a new global route again, as in run 17 (commit 5a5459b). Runs 18 and 19 tried the next fixes and stopped before a routed database: unit clock gates at the root of each lane (withdrawn, since the tree clocked them 560 ps before the registers that enable them), and enables on the window's row selects, the source replay write enables and the lane replay pointers (withdrawn, since they crowded the window with 3,529 global-route overflows and then cost the source replay read 460 ps). Open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. From commit 6ba7634 on, the RTL is again the one of that commit.
 
 ## Targets
 
-The figures come from run 17 unless another run is named; its record is `runs/run17_full.rst`. Run 17 took the RTL of commit 0002439 from synthesis to GDS with the flow of commit 038f059 to the detailed route and the ECO of commit 0e7fac1 (the ECO's timing reads the extraction into both corners, the tree splits long clock leaves, and early port registers get a clock buffer). Its main route left 127 router violations after iteration 8; the ECO repaired slew, setup and hold on its extraction and routed the design again from a new global route, to one router violation after iteration 24. The whole sign-off on that GDS, `make signoff` (`signoff run signoff/denim_sci.toml --record` beside the project's own checks), ran every check in both modes at SS, TT and FF, and `runs/signoff.csv` holds its record. Routing the whole design again after the repair undid part of it: the ECO left -12.0 ps of setup and +5.0 ps of hold, and the final database reads -89.5 ps and -28.9 ps, which the flow's own final timing and sign-off agree on. The ECO's route now keeps the ECO's guides (committed after run 17, not yet run).
+The figures come from run 17 unless another run is named; its record is `runs/run17_full.rst`. Run 17 took the RTL of commit 0002439 from synthesis to GDS with the flow of commit 038f059 to the detailed route and the ECO of commit 0e7fac1 (the ECO's timing reads the extraction into both corners, the tree splits long clock leaves, and early port registers get a clock buffer). Its main route left 127 router violations after iteration 8; the ECO repaired slew, setup and hold on its extraction and routed the design again from a new global route, to one router violation after iteration 24. The whole sign-off on that GDS, `make signoff` (`signoff run signoff/denim_sci.toml --record` beside the project's own checks), ran every check in both modes at SS, TT and FF, and `runs/signoff.csv` holds its record. Routing the whole design again after the repair undid part of it: the ECO left -12.0 ps of setup and +5.0 ps of hold, and the final database reads -89.5 ps and -28.9 ps, which the flow's own final timing and sign-off agree on. Run 20's ECO route kept the ECO's guides to hold that repair, and it did not converge, so the ECO route starts from a new global route again.
 
 | Target (the specification's) | Bound | Measured | Source | Status |
 |---|---|---|---|---|
@@ -31,10 +31,10 @@ The figures come from run 17 unless another run is named; its record is `runs/ru
 | Idle power | at most 15% of full load, at TT | 21.9% (estimate); 28.1% at SS, reported beside it | `scripts/power.py` on the final netlist with the final SPEF, TT and SS | missed: the clock tree above the clock gates (leaf, delay and trunk buffers) and the flops behind no gate run in idle |
 | Partial-load power | at most 45% of full load, at TT | 48.8% (estimate); 52.3% at SS | as above | missed |
 | Static IR drop | at most 3% per rail | 0.64% VDD, 0.78% VSS (5.45 mV) at 71.9 mW, with the specification's 19.8 mW of SRAM power added | `signoff` ir | met (an upper estimate) |
-| Routing, DRC and LVS | no class of error beyond a stock block's | 1 rule violation (M4 spacing at CDF bank 0's `ram_rdata[0]`) and no short; DRC clean; LVS clean | `signoff` routing, drc and lvs | open: the two CDF banks abut, and a gap between them is committed, not yet run |
-| Clock tree | slew at most 60 ps at TT; port registers within 44.45 ps of the mean arrival | 251.2 ps on 225 clock pins; 1 of 1,101 port registers off, by 50.7 ps at SS | `signoff` clocks | open: long clock nets that the leaf split did not reach; one cost-table register late |
+| Routing, DRC and LVS | no class of error beyond a stock block's | 1 rule violation (M4 spacing at CDF bank 0's `ram_rdata[0]`) and no short; DRC clean; LVS clean | `signoff` routing, drc and lvs | open: the two CDF banks abut; a gap between them is committed, and run 20 stopped before a final database |
+| Clock tree | slew at most 60 ps at TT; port registers within 44.45 ps of the mean arrival | 251.2 ps on 225 clock pins; 1 of 1,101 port registers off, by 50.7 ps at SS | `signoff` clocks | open: long clock nets that the leaf split did not reach; the late register is the head of scan chain 5, so `scan_in[5]` makes it a port register, and it sits in the cost table's gated subtree |
 | Clock insertion delay and skew | at most 400 ps and 40 ps at SS for each clock | `clk` 635.3 ps latest (mean 487.1 ps), skew 227.4 ps; `ring_clk` 249.5 ps, skew 47.5 ps | `scripts/clock_tree.py` on the final database with its SPEF | missed: every `clk` sink arrives after 400 ps |
-| Slew, capacitance | Liberty's and the SDC's limits | 269 pins over the slew limit at SS (39 at TT), worst 1.48 ns; 2 pins over capacitance | `signoff` electrical | open: the worst 16 are flops on one tie cell's net across the lanes |
+| Slew, capacitance | Liberty's and the SDC's limits | 269 pins over the slew limit at SS (39 at TT), worst 1.48 ns; 2 pins over capacitance | `signoff` electrical | open: the worst 16 are flops on one tie cell's net across the lanes; a tie cell for each load is committed, and run 20 stopped before a final database |
 | Scan chains | 16 chains, shift through every chain | 16 of 16 pass | `scripts/scan_chains.py` on the final netlist | met |
 | Control outputs known after reset | no X | none | `scripts/x_after_reset.py` | met |
 | Function, coverage, mutants | `signoff` function checks | PASS (bench, coverage, mutants) | `signoff` in run 17's whole run | met |
