@@ -178,4 +178,4 @@ Routing                                open       one M4 spacing fault at CDF ba
 Idle and partial-load power            open       over their limits at TT (see "Power")
 =====================================  =========  ============================================================
 
-Three changes made after run 17 address the routing fault, the slew on the shared tie cell and the ECO's route. Runs 18 and 19 carried them but stopped before a routed database, so they are not yet shown on a layout. Until a later run replaces it, run 17's database is the one the views come from.
+Three changes made after run 17 address the routing fault, the slew on the shared tie cell and the ECO's route. Runs 18, 19 and 20 carried them but stopped before a final database (run 20 in its ECO route, whose guides left 13,066 router violations), so they are not yet shown on a layout. Until a later run replaces it, run 17's database is the one the views come from.
