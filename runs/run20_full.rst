@@ -88,7 +88,9 @@ The ECO route on the kept guides did not converge, and it was stopped in iterati
     4                734                           17,827
     6                208                           13,066
 
-Of the 13,066 violations, 5,662 are end-of-line keep-outs, 3,569 shorts and 1,294 metal spacings, on M2 to M4 above all. They lie in two regions: 8,658 at x 120 to 150 um and y 150 to 210 um, north of the cost table toward the window, and 3,025 at x 90 to 120 um and y 60 to 120 um, on the west side of the cost table, where the main global route had its overflow column. The ECO's incremental global route, whose guides these are, reroutes only the nets that the ECO changed and runs no rip-up over the whole design. That is the likely reason why the crowding that the main route's rip-up had spread came back with the ECO's 5,500 or so new buffers. It was not measured, since the incremental route writes no congestion report. Commit 5a5459b routes the ECO's design from a new global route again, as run 17 did. That costs part of the ECO's repair (run 17: -12.0 ps after the ECO, -89.5 ps on the final database), and holding the repair needs a route that keeps the untouched wires, which failed on run 16's database (DRT-1231).
+Of the 13,066 violations, 5,662 are end-of-line keep-outs, 3,569 shorts and 1,294 metal spacings, on M2 to M4 above all. They lie in two regions: 8,658 at x 120 to 150 um and y 150 to 210 um, north of the cost table toward the window, and 3,025 at x 90 to 120 um and y 60 to 120 um, on the west side of the cost table, where the main global route had its overflow column. A new global route of the same ECO database (the global step of commit 5a5459b, run by hand on 4 threads) then left 2,890 overflows, against 88 in run 17's ECO route, 1,159 of them on M4, and 2,805 of the report's overflow at x 60 to 150 um and y 150 to 210 um. The crowding is therefore in the ECO's database and not only in its guides. The ECO inserted 5,277 hold buffers (3,820 in func, 1,457 in shift), against 2,924 in run 17's, and about 1,950 of them stand at x 60 to 180 um and y 150 to 210 um (hold cells counted by location on the route and ECO databases). The tree stage too inserted more (6,660 against 4,845). One change from run 17 that moves hold is the ICGx4 access gate beside each SRAM clock pin: at the tree stage with placement estimates, the SRAM clock pins are clocked 13 to 20 ps later than in run 17 for the window banks and 29 to 55 ps later for the other five, while the registers' mean arrival stayed near 505 ps. A later SRAM clock asks for more hold delay on the SRAM inputs. Which endpoints the ECO's hold buffers serve was not read, so this is the likely cause and not a shown one.
+
+Commit 5a5459b routes the ECO's design from a new global route again, as run 17 did, so that the overflow is reported before the detailed route. It does not cure this database. The next run should withdraw the SRAM access gates, or show from the ECO's hold report that they are not the cause, before the detailed route starts.
 
 No final database, GDS or sign-off came from run 20, so run 17's database stays the best routed one, and the views, power figures and sign-off figures are still run 17's.
 
