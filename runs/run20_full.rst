@@ -88,7 +88,7 @@ The ECO route on the kept guides did not converge, and it was stopped in iterati
     4                734                           17,827
     6                208                           13,066
 
-Of the 13,066 violations, 5,662 are end-of-line keep-outs, 3,569 shorts and 1,294 metal spacings, on M2 to M4 above all. They lie in two regions: 8,658 at x 120 to 150 um and y 150 to 210 um, north of the cost table toward the window, and 3,025 at x 90 to 120 um and y 60 to 120 um, on the west side of the cost table, where the main global route had its overflow column. A new global route of the same ECO database (the global step of commit 5a5459b, run by hand on 4 threads) then left 2,890 overflows, against 88 in run 17's ECO route, 1,159 of them on M4, and 2,805 of the report's overflow at x 60 to 150 um and y 150 to 210 um. The crowding is therefore in the ECO's database and not only in its guides. The ECO inserted 5,277 hold buffers (3,820 in func, 1,457 in shift), against 2,924 in run 17's, and about 1,950 of them stand at x 60 to 180 um and y 150 to 210 um (hold cells counted by location on the route and ECO databases). The tree stage too inserted more (6,660 against 4,845). One change from run 17 that moves hold is the ICGx4 access gate beside each SRAM clock pin: at the tree stage with placement estimates, the SRAM clock pins are clocked 13 to 20 ps later than in run 17 for the window banks and 29 to 55 ps later for the other five, while the registers' mean arrival stayed near 505 ps. A later SRAM clock asks for more hold delay on the SRAM inputs. Which endpoints the ECO's hold buffers serve was not read, so this is the likely cause and not a shown one.
+Of the 13,066 violations, 5,662 are end-of-line keep-outs, 3,569 shorts and 1,294 metal spacings, on M2 to M4 above all. They lie in two regions: 8,658 at x 120 to 150 um and y 150 to 210 um, north of the cost table toward the window, and 3,025 at x 90 to 120 um and y 60 to 120 um, on the west side of the cost table, where the main global route had its overflow column. A new global route of the same ECO database (the global step of commit 5a5459b, run by hand on 4 threads) then left 2,890 overflows, against 88 in run 17's ECO route, 1,159 of them on M4, and 2,805 of the report's overflow at x 60 to 150 um and y 150 to 210 um. The crowding is therefore in the ECO's database and not only in its guides. The ECO inserted 5,277 hold buffers (3,820 in func, 1,457 in shift), against 2,924 in run 17's, and about 1,950 of them stand at x 60 to 180 um and y 150 to 210 um (hold cells counted by location on the route and ECO databases). The tree stage too inserted more (6,660 against 4,845). One change from run 17 that moves hold is the ICGx4 access gate beside each SRAM clock pin: at the tree stage with placement estimates, the SRAM clock pins are clocked 12 to 19 ps later than in run 17 for the window banks and 29 to 55 ps later for the other five, while the registers' mean arrival stayed near 505 ps. A later SRAM clock asks for more hold delay on the SRAM inputs. Which endpoints the ECO's hold buffers serve was not read, so this is the likely cause and not a shown one.
 
 A trial of the tree stage on run 20's placement, with the same flow but without the access gates (``flow/cts.tcl`` less its two ``place_macro_clock_gates`` lines, 12 threads, outside the flow's build), took the tree's hold repair from 4,416 endpoints and 6,660 buffers to 3,954 and 5,308, with setup at -8.7 ps after repair against -7.9 ps::
 
@@ -97,7 +97,7 @@ A trial of the tree stage on run 20's placement, with the same flow but without 
     wns max -8.7
     worst slack min 0.3
 
-So the access gates account for about 1,350 of the 1,800 hold buffers that run 20's tree added over run 17's. Without them the SRAM clock pins still arrive 0 to 28 ps later than in run 17, so the rest comes from the other changes (the CDF gap and the tie cells move the placement). The gates were added because run 17's ICGx1 access gates, placed among the access logic, gave all nine SRAM clock pins 232 to 277 ps of slew at SS, so withdrawing them trades hold buffers for that slew. The trial did not go on to the ECO, and the flow keeps the gates for now.
+So the access gates account for about 1,350 of the 1,800 hold buffers that run 20's tree added over run 17's. Without them the SRAM clock pins still arrive 6 to 34 ps later than in run 17, so the rest comes from the other changes (the CDF gap and the tie cells move the placement). The gates were added because run 17's ICGx1 access gates, placed among the access logic, gave all nine SRAM clock pins 232 to 277 ps of slew at SS, so withdrawing them trades hold buffers for that slew. The trial did not go on to the ECO, and the flow keeps the gates for now.
 
 Commit 5a5459b routes the ECO's design from a new global route again, as run 17 did, so that the overflow is reported before the detailed route. It does not cure this database.
 
@@ -114,4 +114,4 @@ Nets without a guide after the ECO         15              0
 ECO route violations after iteration 6     208             13,066 (stopped)
 =========================================  ==============  ==============
 
-Not checked: power, the clock figures and the sign-off, since no final database exists. The ECO route of commit 5a5459b was not run on this database in this record.
+Not checked: power, the clock figures and the sign-off, since no final database exists. Of commit 5a5459b's ECO route only the global step was run on this database, and its detailed route was not.

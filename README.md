@@ -14,7 +14,7 @@ The block is **not signed off**. Its best routed database is still run 17's, and
 - idle power 21.9% and partial-load power 48.8% of full load at TT, against 15% and 45% (run 17, estimates);
 - the hand-off models' `ring_clk` handshake outputs, 9.1 ps optimistic on setup and 8.2 ps on hold at SS against the flat timing, over the view check's 8 ps (run 17's database, views of commit 016ff75).
 
-Run 20 (`runs/run20_full.rst`), a whole `make signoff` on a clean clone of commit 6ba7634, reached global route with 155 overflows and -89.5 ps, the main route with 123 violations and the ECO with -39.6 ps of setup and +5.0 ps of hold, and its ECO route on the ECO's incremental guides then stalled. A new global route of the ECO's database left 2,890 overflows where most of the ECO's 5,277 hold buffers stand, twice run 17's count, likely because the SRAM access gates clock the SRAMs 13 to 55 ps later than in run 17. The ECO route now starts from a new global route again, as in run 17 (commit 5a5459b), so that the overflow shows before the detailed route. Runs 18 and 19 tried the next fixes and stopped before a routed database: unit clock gates at the root of each lane (withdrawn, since the tree clocked them 560 ps before the registers that enable them), and enables on the window's row selects, the source replay write enables and the lane replay pointers (withdrawn, since they crowded the window with 3,529 global-route overflows and then cost the source replay read 460 ps). Open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. From commit 6ba7634 on, the RTL is again the one of that commit.
+Run 20 (`runs/run20_full.rst`), a whole `make signoff` on a clean clone of commit 6ba7634, reached global route with 155 overflows and -89.5 ps, the main route with 123 violations and the ECO with -39.6 ps of setup and +5.0 ps of hold, and its ECO route on the ECO's incremental guides then stalled. A new global route of the ECO's database left 2,890 overflows where most of the ECO's 5,277 hold buffers stand, twice run 17's count, likely because the SRAM access gates clock the SRAMs 12 to 55 ps later than in run 17 (a tree-stage trial without them inserted 5,308 hold buffers against 6,660). The ECO route now starts from a new global route again, as in run 17 (commit 5a5459b), so that the overflow shows before the detailed route. Runs 18 and 19 tried the next fixes and stopped before a routed database: unit clock gates at the root of each lane (withdrawn, since the tree clocked them 560 ps before the registers that enable them), and enables on the window's row selects, the source replay write enables and the lane replay pointers (withdrawn, since they crowded the window with 3,529 global-route overflows and then cost the source replay read 460 ps). Open items stand in `signoff/pending`. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. From commit 6ba7634 on, the RTL is again the one of that commit.
 
 ## Targets
 
