@@ -18,7 +18,7 @@ export NUM_CORES
 export RTL_FILES
 
 .PRECIOUS: $(BUILD)/%/inputs.sha
-.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco eco-final final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
 all: place
 
 # Input hashes: a stage reruns when the content of its inputs changes. The
@@ -45,6 +45,7 @@ STAGE_INPUTS_route := flow/route.tcl flow/setup.tcl
 STAGE_INPUTS_eco := flow/eco.tcl flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_eco_shift := flow/eco.tcl flow/port_clocks.tcl flow/setup.tcl constraints/shift.sdc
 STAGE_INPUTS_eco_route := flow/eco_route.tcl flow/setup.tcl
+STAGE_INPUTS_eco_final := flow/eco_final.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 STAGE_INPUTS_final := flow/final.tcl flow/gds.py flow/setup.tcl constraints/func.sdc
 SETTINGS_END_synth := Floorplan
 SETTINGS_END_floorplan := Power grid
@@ -59,6 +60,7 @@ SETTINGS_END_route := ECO
 SETTINGS_END_eco := Fill
 SETTINGS_END_eco_shift := Fill
 SETTINGS_END_eco_route := Fill
+SETTINGS_END_eco_final := Fill
 SETTINGS_END_final := end of settings
 
 # Stages
@@ -110,9 +112,16 @@ $(BUILD)/eco_route/eco_route.odb: $(BUILD)/eco_shift/eco_shift.odb $(BUILD)/eco_
 	ECO_ROUTE_STEP=global $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route/global.log | grep -E "^eco_route:|GRT-0096|ERROR"
 	ECO_ROUTE_STEP=detail $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route/detail.log | grep -E "^eco_route:|DRT-0199|ERROR"
 
+# Last repair on the routed wires, routing only the nets that it changes
+eco-final: $(BUILD)/eco_final/eco_final.odb
+$(BUILD)/eco_final/eco_final.odb: $(BUILD)/eco_route/eco_route.odb $(BUILD)/eco_final/inputs.sha
+	for step in func shift route; do \
+	  ECO_FINAL_STEP=$$step $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/eco_final/$$step.log | grep -E "^eco_final:|^(wns|tns|worst)|DRT-0199|ERROR" || exit 1; \
+	done
+
 # Fill, final database, netlist, DEF and SPEF, then the GDS
 final: $(BUILD)/final/final.gds
-$(BUILD)/final/final.odb: $(BUILD)/eco_route/eco_route.odb $(BUILD)/final/inputs.sha
+$(BUILD)/final/final.odb: $(BUILD)/eco_final/eco_final.odb $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E "^final:|^(wns|tns|worst)|ERROR"
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=denim_sci \

@@ -212,6 +212,9 @@ set eco_setup_margin 0
 set eco_repair_passes 10
 set eco_hold_margin 5
 set eco_hold_buffer_percent 10
+# The last repair's hold margin covers the change of the wires when the
+# design is routed again on the same global routes.
+set eco_final_hold_margin 10
 
 # Port registers that the tree clocks more than port_clock_window ps ahead
 # of the mean arrival get a buffer on their clock, in ps. Sign-off allows
