@@ -44,32 +44,17 @@ entry compare, entry 1, place 4     none            no port differs in any cycle
 
 The other eleven runs pass on the ``last_lo`` and cost-table copies, all twelve pass on the other two, and all twelve pass on the unmutated RTL. ``last_lo`` is the start of the area that the last issued block may read. While a block waits in the window's queue the fetch is bounded by that block's area instead, so the fault shows only when the core idles with the fetch held back. The ``wake`` run stops the candidates before cell 10 of its first tile and the fetch at the end of cell 9's area, lets the core idle for 400 cycles, and then expects the fetch to take cell 10's whole area (through reference beat 360) before the next candidate beat. The unmutated RTL takes 434 beats there, and the mutated copy takes 2 and stops. The cost-table fault changes only an entry whose bit 7 is 0, which needs a symbol probability of at least 256/32768. The third tile of the ``wake`` case moves that share onto symbol 63 and lets lane 3 win by one rate step while coding levels of 63, so any change of that entry in lane 3 hands the block to lane 2. The mutant draw was not run again through the sign-off.
 
-No check against the model can catch the last two, since neither changes a beat. The row bound now fails a bench check of the window's bank reads, and a formal proof shows that the entry compare never reaches a port (both below).
+No check against the model can catch the last two, since neither changes a beat. A formal proof shows that the entry compare never reaches a port (below). The row bound stays a survivor: a bench check of the window's bank reads caught it, but sign-off does not accept a bench that reaches inside the design, so the check was withdrawn (below).
 
 - Row bound, bank 0, mask bit 8. The bit asks for patch row 4 or 5 of vector 0 in the first patch column. With the fault it is set whenever bit 0 of the same bank is set, and bit 0 is always picked first. Row 5 has no place in the patch store. Row 4 is read only by a block of five patch rows, and for such a block the bit is set anyway whenever it asks for row 4, so the extra read fills a patch that the fetched block never selects. Every later block of the buffer fetches each patch that it reads. The one block that could still read the patch is the previous 8x8 block of the same buffer, at an odd row offset and in its last row. A fetch into that buffer starts when that block has at most six pairs left at IS, its last select of that row is loaded four cycles later, and the extra patch is written five cycles after the start at the earliest, one cycle after that select. Every sample, cost and beat is therefore unchanged. The extra read delays a queued write by a cycle and can lengthen a fetch by one, which shows at ``ref_ready`` and, where the stimulus follows the readies, in the cycles of later beats (``backpressure`` takes 18,045 cycles on the copy against 17,955). The interface leaves both free, and the rate with every input offered at once stays at 2000 samples per 1000 cycles in ``workload``. What the fault does break is the bank budget of the specification (section "Memories"). An unaligned 4x4 read of vector 0 puts three reads on bank 0 where that section allows two, and a 4x4 block with both vectors valid puts up to five on it where the section counts four.
 - Entry compare, entry 1, place 4. Place 4 holds row 4 of an 8x8 block's right column. A 4x4 block has rows 0 to 3, and the edge predictor takes only places 0 to 3 of a 4x4 winner. With the fault every 8x8 block in lane 0 also writes its row 4 sample into entry 1. For the 8x8 block that owns entry 1, an earlier block's write comes before its own, which lands 19 cycles after its first pair at L9. The next block's first pair reaches L9 at least 32 cycles after that first pair, so its row 4 sample lands 51 or more cycles after the owner's first pair, while the decision reads the entry 36 cycles after it. The lanes and the decision never stall, so no gap, backpressure or order of inputs moves these cycles, and a core reset puts the write and read pointers back on entry 0 together. In the twelve runs the copy's ports equal the unmutated RTL's in every cycle, and the nearest foreign write lands 15 cycles after the read.
 
-Run 21's whole sign-off drew the mutants from the same RTL and caught 28 of 30 (16 of 20 in control logic); a rerun of its mutant check left the same two survivors (``runs/run21_full.rst``). The sign-off has not been run with the new bench check.
+Run 21's whole sign-off drew the mutants from the same RTL and caught 28 of 30 (16 of 20 in control logic); a rerun of its mutant check left the same two survivors (``runs/run21_full.rst``).
 
 Window read check
 ~~~~~~~~~~~~~~~~~
 
-The bench binds a read counter into every instance of the 256 x 64 macro model. A counter takes its bank number from its instance path, which holds ``u_window_bank0`` to ``u_window_bank3`` in the RTL and inside the escaped instance names of a flat netlist (``\u_window.u_window_bank0.u_ram``, as the synthesized netlist names it), so the check needs no path that differs between the two. The CDF banks match no number. A read is a rising edge of the macro's gated clock with ``ce_in`` high and ``we_in`` low, and the bench takes the counts at its drive time after each core edge.
-
-The window reads the patches of one block in a burst, and a cycle without a read in any bank always separates two bursts. The bench therefore judges each burst against the next block in coding order with a valid vector whose lane is enabled (``bv0_ok`` or ``bv1_ok`` in its expected decision), and counts the patches that those vectors' reference blocks cover in each bank (bank = {patch x[0], patch y[0]}). A run fails when a window bank has no counter or more than one, when a burst reads more patches of a bank than its block covers there, or when a block with a valid vector is never fetched. A core reset drops the burst in progress, and the count restarts at the first block that the run offers after the release.
-
-These builds were run by hand through the twelve runs, each built as ``make bench`` builds the RTL:
-
-=======================================  ==============  =========================================================================================
-Design                                   Runs that fail  First error
-=======================================  ==============  =========================================================================================
-RTL                                      none
-flat netlist of the RTL                  none
-row bound copy                           all but idle    ``workload``: block 196 (tile 0): window bank 0 read 2 patches, its vectors cover 1 there
-flat netlist of the row bound copy       all but idle    the same as on the copy
-=======================================  ==============  =========================================================================================
-
-Yosys wrote both flat netlists (``proc`` and ``flatten``, with the macro and clock gate models as black boxes), and their bank read counts equal the RTL's in every run. On the RTL every burst reads exactly the patches that its block covers, since a copy of the check that asks for equality also passes all twelve runs. ``idle`` fetches nothing. On the copy, block 47 of ``tiles`` is a 4x4 block with only vector 0 valid that reads three patches of bank 0, and block 48 of ``identity`` reads five with both vectors valid. The twelve runs also pass on the RTL built with random initial values (Verilator's ``--x-initial unique``) at three seeds. Each run still takes under a second. The check was not run on a netlist mapped to ASAP7 cells, since only the sign-off's gate-level simulation has models for them.
+A bench check of the window's bank reads was written for the row bound. It bound a read counter into every instance of the 256 x 64 macro model and failed a run when a fetch read more patches of a bank than the block's valid vectors cover there, the bank budget of the specification (section "Memories"). Run by hand through the twelve runs, it passed on the RTL and on a flat Yosys netlist of it, and failed 11 of 12 runs on the row-bound copy (``workload``: block 196, window bank 0 read 2 patches where its vectors cover 1). Sign-off's ``design`` check then failed it (``bench/inside: 1 places where the bench reaches inside the design``), since a bench may only drive and watch the ports, so the check was taken out again. The row bound changes no beat and only the time of ``ref_ready``, which the interface leaves free, so no port-level check can catch it, and it stays listed as a survivor.
 
 Edge store proof
 ~~~~~~~~~~~~~~~~

@@ -2,41 +2,6 @@
 
 `timescale 1ns/1ps
 
-// Window bank reads seen at the macro pins
-package denim_bench_pkg;
-  int window_reads [0:3] = '{default: 0};
-  int window_watches [0:3] = '{default: 0};
-endpackage
-
-// Read counter bound into every 256 x 64 macro
-// The bank number comes from the instance path, which names the window
-// banks alike in the RTL and in a flat netlist (u_window_bank0 inside the
-// escaped name of a netlist instance). The CDF banks match no bank number.
-module denim_bank_watch (
-  input wire clk,
-  input wire ce_in,
-  input wire we_in
-);
-
-  int bank = -1;
-
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    for (int i = 0; i + 12 <= path.len(); i++) begin
-      if (path.substr(i, i + 10) == "window_bank" && path[i + 11] >= "0" && path[i + 11] <= "3")
-        bank = path[i + 11] - "0";
-    end
-    if (bank >= 0)
-      denim_bench_pkg::window_watches[bank]++;
-  end
-
-  always @(posedge clk)
-    if (bank >= 0 && ce_in && !we_in)
-      denim_bench_pkg::window_reads[bank]++;
-
-endmodule
-
 module denim_sci_tb;
 
   localparam int MAX_TILES = 16;
@@ -148,8 +113,6 @@ module denim_sci_tb;
     .ring_out_data  (ring_out_data)
   );
 
-  bind fakeram_256x64 denim_bank_watch u_bank_watch (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-
   // Run options
   string test_name = "workload";
   string case_name = "";
@@ -203,7 +166,6 @@ module denim_sci_tb;
   int tile_cdf_lo  [0:MAX_TILES];
   int cand_tile    [0:MAX_CAND-1];
   bit cand_size8   [0:MAX_CAND-1];
-  int cand_patches [0:MAX_CAND-1][0:3];
 
   // Tile gating
   bit gate_open [0:MAX_TILES-1];
@@ -265,15 +227,6 @@ module denim_sci_tb;
   int pause_cand = 0;
   int pause_src = 0;
   int pause_ref = 0;
-
-  // Window fetches
-  int window_block = 0;
-  int window_fetches = 0;
-  int window_seen [0:3];
-  int fetch_reads [0:3];
-  int bank_reads [0:3];
-  bit fetch_open = 1'b0;
-  bit watch_checked = 1'b0;
 
   // Failure log
   int error_count = 0;
@@ -429,18 +382,6 @@ module denim_sci_tb;
     return ry >= top && ry + size - 1 <= bottom && rx >= left && rx + size - 1 <= right;
   endfunction
 
-  // Count the patches of a reference block in each window bank, bank = {patch x[0], patch y[0]}
-  function automatic void add_patches(int index, int x, int y, int size, logic [7:0] dx, logic [7:0] dy);
-    int rx;
-    int ry;
-    rx = x + $signed(dx);
-    ry = y + $signed(dy);
-    for (int row = ry / 2; row <= (ry + size - 1) / 2; row++) begin
-      for (int column = rx / 4; column <= (rx + size - 1) / 4; column++)
-        cand_patches[index][2 * (column % 2) + row % 2]++;
-    end
-  endfunction
-
   task automatic load_case(string name);
     string dir;
     int index;
@@ -540,14 +481,6 @@ module denim_sci_tb;
             invalid_vectors++;
           if (!vector_valid(x, y, size, cell_row, cell_col, tile_width[tile], beat[31:24], beat[39:32]))
             invalid_vectors++;
-
-          // Patches that the block's copy lanes read
-          for (int bank = 0; bank < 4; bank++)
-            cand_patches[index + k][bank] = 0;
-          if (exp_dec[index + k][2])
-            add_patches(index + k, x, y, size, beat[15:8], beat[23:16]);
-          if (exp_dec[index + k][3])
-            add_patches(index + k, x, y, size, beat[31:24], beat[39:32]);
         end
         index += blocks;
       end
@@ -779,81 +712,6 @@ module denim_sci_tb;
       fail($sformatf("%s data changed from %016h to %016h with valid low%s", stream_name(stream),
                      idle_data[stream], data, core_in_reset ? " during reset" : ""));
     idle_data[stream] = data;
-  endfunction
-
-  // Window reads
-  // Every window read must fetch a patch that a valid vector of the block
-  // covers, since the bank load of the copy lanes rests on it. The window
-  // reads the patches of one block in a burst, and a cycle without a read in
-  // any bank always separates two bursts, so each burst is judged against the
-  // next block in coding order with a valid vector whose lane is enabled.
-  function automatic int next_fetched_block(int index);
-    while (index < n_cand && !exp_dec[index][2] && !exp_dec[index][3])
-      index++;
-    return index;
-  endfunction
-
-  function automatic void judge_fetch();
-    window_block = next_fetched_block(window_block);
-    if (window_block >= n_cand) begin
-      fail($sformatf("window read %0d/%0d/%0d/%0d patches with no block left to fetch", fetch_reads[0],
-                     fetch_reads[1], fetch_reads[2], fetch_reads[3]));
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (fetch_reads[bank] > cand_patches[window_block][bank])
-          fail($sformatf("block %0d (tile %0d): window bank %0d read %0d patches, its vectors cover %0d there",
-                         window_block, cand_tile[window_block], bank, fetch_reads[bank],
-                         cand_patches[window_block][bank]));
-      end
-    end
-    window_block++;
-    window_fetches++;
-    for (int bank = 0; bank < 4; bank++)
-      fetch_reads[bank] = 0;
-  endfunction
-
-  // Sample after the drive delay, once every gated macro clock of the edge has risen
-  function automatic void watch_window();
-    bit any_read;
-    if (!watch_checked) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (denim_bench_pkg::window_watches[bank] != 1)
-          fail($sformatf("window bank %0d has %0d read watches, expected 1", bank,
-                         denim_bench_pkg::window_watches[bank]));
-      end
-      watch_checked = 1'b1;
-    end
-    any_read = 1'b0;
-    for (int bank = 0; bank < 4; bank++) begin
-      int count;
-      count = denim_bench_pkg::window_reads[bank] - window_seen[bank];
-      window_seen[bank] = denim_bench_pkg::window_reads[bank];
-      fetch_reads[bank] += count;
-      bank_reads[bank] += count;
-      if (count != 0)
-        any_read = 1'b1;
-    end
-
-    // Drop a fetch that a core reset cuts short
-    if (core_in_reset) begin
-      fetch_open = 1'b0;
-      for (int bank = 0; bank < 4; bank++)
-        fetch_reads[bank] = 0;
-    end else if (any_read) begin
-      fetch_open = 1'b1;
-    end else if (fetch_open) begin
-      judge_fetch();
-      fetch_open = 1'b0;
-    end
-  endfunction
-
-  function automatic void check_window_fetches();
-    window_block = next_fetched_block(window_block);
-    if (window_block < n_cand)
-      fail($sformatf("block %0d (tile %0d) has a valid vector and was never fetched", window_block,
-                     cand_tile[window_block]));
-    note($sformatf("window: %0d fetches judged, bank reads %0d/%0d/%0d/%0d", window_fetches, bank_reads[0],
-                   bank_reads[1], bank_reads[2], bank_reads[3]));
   endfunction
 
   // Core clock edge
@@ -1436,7 +1294,6 @@ module denim_sci_tb;
     src_next = 0;
     ref_next = 0;
     cdf_next = 0;
-    window_block = 0;
     cand_due = 0;
     src_due = 0;
     // The first cell after a core reset is a tile start whatever its tile bit says
@@ -1518,7 +1375,6 @@ module denim_sci_tb;
       ring_expect(8'h0A, invalid_vectors % 256);
     end
 
-    check_window_fetches();
     if (opt_figure && rec_last_cycle > rec_first_cycle) begin
       rate = int'((64'd8000 * longint'(n_rec)) / (rec_last_cycle - rec_first_cycle));
       $display("FIGURE samples_per_kcycle %0d", rate);
@@ -1684,7 +1540,6 @@ module denim_sci_tb;
     for (int stream = 0; stream < 3; stream++)
       out_waiting[stream] = 1'b0;
     cand_next = tile_cand_lo[last];
-    window_block = cand_next;
     src_next = tile_beat_lo[last];
     ref_next = tile_beat_lo[last];
     cdf_next = tile_cdf_lo[last];
@@ -1721,7 +1576,6 @@ module denim_sci_tb;
     ring_expect(8'h0F, 8'h5C);
     for (int address = 0; address <= 8'h08; address++)
       ring_read(address, value);
-    check_window_fetches();
     $display("FIGURE cycles %0d", cycle - start_cycle);
     finish_run();
   endtask
@@ -1910,11 +1764,6 @@ module denim_sci_tb;
     end
     for (int offset = 0; offset < 24; offset++)
       offset_hit[offset] = 1'b0;
-    for (int bank = 0; bank < 4; bank++) begin
-      window_seen[bank] = 0;
-      fetch_reads[bank] = 0;
-      bank_reads[bank] = 0;
-    end
     model_reset();
     $display("%s test %s, clk period %0.3f ns, ring_clk period %0.1f ns", stamp(), test_name, period_ns,
              2.0 * RING_HALF_NS);
@@ -1956,7 +1805,6 @@ module denim_sci_tb;
       sample_core();
       #(drive_ns);
       drive_core();
-      watch_window();
     end
   end
 
