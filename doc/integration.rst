@@ -153,12 +153,12 @@ Signal pins are on M4 on the west and east edges and on M5 on the north and sout
 
 Each timing model holds setup and hold checks from every input to its clock, clock-to-output arcs for both ``clk`` and ``ring_clk``, and the insertion delay of each clock. The models are written at nominal delay and without port driving cells, so your top supplies the BUFx4 drivers and its own 5% OCV derates. Use the slow model for setup and the fast model for hold, each in an analysis of its own corner. With both loaded in one analysis, the fast model takes the slow clock-to-output and hides hold misses. Read each corner's early model after its model with ``read_liberty -min``. OpenSTA's model writer keeps only the late clock-to-output, and the early arrivals come up to 23 ps sooner at nominal delay, because the min analysis takes each cell pin at the low end of its capacitance range. Each clock-to-output arc gives the block's own arrival at the SDC's port load, the port wire inside the block included, and only the output buffer's share follows a different load. The six inputs ``ibc_cand_data[7:2]`` reach no register and have no arc. The reset bounds and the false path on ``scan_out`` live only in the SDC.
 
-``make check-views`` reads the views as the top does: the LEF's outline, pin edges and obstructions, each mode's SDC on the netlist and SPEF with no unmatched object, and each corner's model in a small top, whose port slack is compared with the flat timing of the block within 8 ps. On run 21's database, ``make views`` and ``make check-views`` passed the LEF and both SDCs, and the models agreed with the flat timing within 7.1 ps on the inputs at both corners and within 3.2 ps on the outputs at FF. At SS, 23 outputs stay over the tolerance, up to +9.8 ps on setup and -8.9 ps on hold at ``cdf_ready``, so the check fails. Their port registers are the ones that the tree clocks late, so time the CDF port's outputs on the flat netlist and SPEF. ``make check-views-bad`` plants a pin on the wrong edge, an open layer and a wider outline in a copy of the LEF, and passes only if the check fails for each.
+``make check-views`` reads the views as the top does: the LEF's outline, pin edges and obstructions, each mode's SDC on the netlist and SPEF with no unmatched object, and each corner's model in a small top, whose port slack is compared with the flat timing of the block within 8 ps. On run 21's database, ``make views`` and ``make check-views`` passed the LEF and both SDCs, and the models agreed with the flat timing within 7.1 ps on the inputs at both corners and within 3.2 ps on the outputs at FF. At SS, 23 outputs stay over the tolerance, up to +9.8 ps on setup and -8.9 ps on hold at ``cdf_ready``, so the check fails. Run 22, whose port registers all sit inside their window, left the same 23 outputs over, up to +9.7 ps at ``src_ready``, so the difference does not come from late port registers. Until it is found, time the block's outputs at SS on the flat netlist and SPEF. ``make check-views-bad`` plants a pin on the wrong edge, an open layer and a wider outline in a copy of the LEF, and passes only if the check fails for each.
 
 Sign-off status
 ---------------
 
-The block is not signed off. Run 21's whole sign-off ran every check in both modes at SS, TT and FF and ended ``SIGNOFF FAIL`` with 24 checks passed. Slack, clocks and electrical are open, and routing failed only because its pending row from run 17 had nothing left to hold.
+The block is not signed off. Run 21's whole sign-off ran every check in both modes at SS, TT and FF and ended ``SIGNOFF FAIL`` with 24 checks passed. Slack, clocks and electrical are open, and routing failed only because its pending row from run 17 had nothing left to hold. Run 22 repaired run 21's routed database once more and ran the whole sign-off again (``SIGNOFF OPEN``, 25 passed, slack, clocks and electrical open): hold came to -6.0 ps at FF and every port register inside its window, and setup read -83.4 ps. Its database is not a release, and the views of version 1.0 stay run 21's.
 
 =====================================  =========  ============================================================
 Item                                   Status     Run 21

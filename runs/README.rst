@@ -49,7 +49,7 @@ No check against the model can catch the last two, since neither changes a beat.
 - Row bound, bank 0, mask bit 8. The bit asks for patch row 4 or 5 of vector 0 in the first patch column. With the fault it is set whenever bit 0 of the same bank is set, and bit 0 is always picked first. Row 5 has no place in the patch store. Row 4 is read only by a block of five patch rows, and for such a block the bit is set anyway whenever it asks for row 4, so the extra read fills a patch that the fetched block never selects. Every later block of the buffer fetches each patch that it reads. The one block that could still read the patch is the previous 8x8 block of the same buffer, at an odd row offset and in its last row. A fetch into that buffer starts when that block has at most six pairs left at IS, its last select of that row is loaded four cycles later, and the extra patch is written five cycles after the start at the earliest, one cycle after that select. Every sample, cost and beat is therefore unchanged. The extra read delays a queued write by a cycle and can lengthen a fetch by one, which shows at ``ref_ready`` and, where the stimulus follows the readies, in the cycles of later beats (``backpressure`` takes 18,045 cycles on the copy against 17,955). The interface leaves both free, and the rate with every input offered at once stays at 2000 samples per 1000 cycles in ``workload``. What the fault does break is the bank budget of the specification (section "Memories"). An unaligned 4x4 read of vector 0 puts three reads on bank 0 where that section allows two, and a 4x4 block with both vectors valid puts up to five on it where the section counts four.
 - Entry compare, entry 1, place 4. Place 4 holds row 4 of an 8x8 block's right column. A 4x4 block has rows 0 to 3, and the edge predictor takes only places 0 to 3 of a 4x4 winner. With the fault every 8x8 block in lane 0 also writes its row 4 sample into entry 1. For the 8x8 block that owns entry 1, an earlier block's write comes before its own, which lands 19 cycles after its first pair at L9. The next block's first pair reaches L9 at least 32 cycles after that first pair, so its row 4 sample lands 51 or more cycles after the owner's first pair, while the decision reads the entry 36 cycles after it. The lanes and the decision never stall, so no gap, backpressure or order of inputs moves these cycles, and a core reset puts the write and read pointers back on entry 0 together. In the twelve runs the copy's ports equal the unmutated RTL's in every cycle, and the nearest foreign write lands 15 cycles after the read.
 
-Run 21's whole sign-off drew the mutants from the same RTL and caught 28 of 30 (16 of 20 in control logic); a rerun of its mutant check left the same two survivors (``runs/run21_full.rst``).
+Run 21's whole sign-off drew the mutants from the same RTL and caught 28 of 30 (16 of 20 in control logic); a rerun of its mutant check left the same two survivors (``runs/run21_full.rst``). Run 22's sign-off passed the mutant check with the same two survivors, and its tries of them for equivalence were stopped by memory again (``yosys exited with -9``).
 
 Window read check
 ~~~~~~~~~~~~~~~~~
@@ -333,4 +333,24 @@ Table of runs
      - 168 (global route), 0 (ECO route)
      - 0 (router and sign-off routing); sign-off DRC and LVS clean
      - 144,965 placed
+     - 24,191 placed
+   * - `run22 <run22_eco_final.rst>`_
+     - run 21's databases through the ECO route (5e22c3d), then the last repair of beeb1f3 on dd52e66
+     - last repair on the routed database and a route on the kept global routes to no violation after iteration 16; final, GDS and the whole sign-off (``SIGNOFF OPEN``: 25 passed, slack, clocks and electrical open)
+     - -83.4
+     - -9.03
+     - -6.0 at FF (8 endpoints), +13.4 at TT, +15.1 at SS
+     - 0 (run 21's ECO route)
+     - 0 (router and sign-off routing); sign-off DRC and LVS clean
+     - 144,965 placed (run 21's placement)
+     - 24,191 placed
+   * - `run23 <run23_tree.rst>`_
+     - a5ee278 (branch ``htree``), on run 21's placement
+     - clock tree designed by script, to global route; not merged
+     - -12.7 (global route, after its repair)
+     - -0.03 (global route)
+     - 5,988 hold buffers at the tree, 3,950 in shift; -60.9 ps at global route, not repaired there
+     - 327 (global route)
+     - not run
+     - 144,965 placed (run 21's placement)
      - 24,191 placed

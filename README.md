@@ -4,24 +4,28 @@ Denim-SCI is the screen-content intra mode-decision and reconstruction path of a
 
 ![Floorplan of run 21: macros in blue, cells in grey, clock tree cells in red and clock gates in orange](runs/floorplan_run21.png)
 
-The block is **not signed off**. Release 1.0 is run 21 (`runs/run21_full.rst`): `make signoff` on a clean clone of commit 5e22c3d with an empty build folder, which rebuilt every result from synthesis to GDS and ran the whole sign-off and the project's own checks. The sign-off ended `SIGNOFF FAIL` with 24 checks passed. Slack, clocks and electrical stayed open on the pending list. Routing failed only because run 17's routing row was still pending with nothing left under it: the check found no rule violation, short or open, and the row is removed after the run. No check was run again with the row removed. These misses stand, each with its best figure, and each is listed in `signoff/pending` with its cause:
+The block is **not signed off**. Release 1.0 is run 21 (`runs/run21_full.rst`): `make signoff` on a clean clone of commit 5e22c3d with an empty build folder, which rebuilt every result from synthesis to GDS and ran the whole sign-off and the project's own checks. The sign-off ended `SIGNOFF FAIL` with 24 checks passed. Slack, clocks and electrical stayed open on the pending list. Routing failed only because run 17's routing row was still pending with nothing left under it: the check found no rule violation, short or open, and the row is removed after the run. No check was run again with the row removed. These misses stand, each with its best figure and the run that gave it, and each is listed in `signoff/pending` with its cause:
 
-- setup -73.4 ps at SS (run 21) and hold -45.4 ps at FF (run 21; run 17's -28.9 ps is the best hold so far), against met in every mode;
-- clock slew 126.5 ps at TT on 46 clock pins against 60 ps, and 4 of 1,101 port registers up to 76.2 ps late against 44.45 ps (run 21);
-- clock insertion delay up to 620.6 ps and skew 215.6 ps at SS, against the specification's 400 ps and 40 ps (run 21);
-- 66 pins over the slew limit at SS, worst 467.6 ps against 320 ps (run 21);
-- idle power 21.9% and partial-load power 48.8% of full load at TT, against 15% and 45% (run 21, estimates);
-- the hand-off models at SS, whose clock-to-output arcs differ from the flat timing by up to 9.8 ps on 23 outputs (led by `cdf_ready`), over the view check's 8 ps (run 21's views, `make check-views`).
+- setup -73.4 ps at SS (run 21; run 22 read -83.4 ps) and hold -6.0 ps at FF on 8 endpoints (run 22, met at TT and SS; run 21: -45.4 ps), against met in every mode;
+- clock slew 126.5 ps at TT on 46 clock pins against 60 ps (run 21; run 22 read 218.5 ps on 54 pins after moving late port registers up the tree, which brought every port register inside its 44.45 ps window);
+- clock insertion delay up to 620.6 ps and skew 214.0 ps at SS, against the specification's 400 ps and 40 ps (run 22, run 21's tree);
+- 24 pins over the slew limit at SS, worst 391.8 ps against 320 ps, and one clock buffer over the fanout limit (run 22; run 21: 66 pins, worst 467.6 ps);
+- idle power 21.8% and partial-load power 48.8% of full load at TT, against 15% and 45% (run 22, estimates);
+- the hand-off models at SS, whose output arcs differ from the flat timing by up to 9.7 ps on 23 outputs, over the view check's 8 ps (run 22's views, `make check-views`; run 21's: 9.8 ps).
 
 Run 21 carried the fixes that runs 18 to 20 did not bring to a layout. The gap between the CDF banks cleared run 17's routing fault, a tie cell for each load took the worst slew from 1.48 ns to 467.6 ps and cleared both capacitance misses, and the ECO route from a new global route converged to no violation. The tree stage is run 17's again, since run 20's SRAM access gates beside the clock pins cost about 1,350 hold buffers and its ECO route did not converge. Starting every scan chain on an ungated register did not bring the port registers into their window, since the ungated tree's leaves by the CDF banks arrive late too. The RTL is frozen at commit 954193c (see `runs/README.rst`); after freeze an RTL change needs a reason from a report, a review or a failing test. One such change has landed since, in commit 0002439: the cost table's read ports select within a group of eight entries first, since run 11's detailed route stalled in the table's read logic, and a Yosys proof holds the new table equal to the frozen one. Run 21's RTL is that commit's.
 
 ## Release 1.0
 
-Denim-SCI 1.0 is the block as run 21 built it: the RTL of commit 0002439 with the flow of commit 5e22c3d, and the hand-off views that `make views` writes from run 21's final database. It codes 2,000 samples per 1,000 cycles with an 18-cycle turnaround, the routing, DRC and LVS are clean, the function, equivalence, crossing, power-grid and IR checks pass, and SLVT, clock gating, scan and the floorplan meet their targets. It is not signed off: setup, hold, clock slew, port-register skew, insertion delay and skew, data slew and idle and partial power miss, as listed above. At TT it draws 59.1 mW at full load, 28.7 mW in partial load and 12.6 mW in idle (standard cells 52.1, 25.4 and 11.4 mW), estimates on the SRAMs' typical views. The next work is a clock tree built to one depth from the start, and a last repair on the routed database whose route keeps the untouched wires joined: tried after run 21, it took hold to +5.0 ps and setup to -31.4 ps on estimates, and its detailed route then broke 395 untouched nets (`runs/run21_full.rst`).
+Denim-SCI 1.0 is the block as run 21 built it: the RTL of commit 0002439 with the flow of commit 5e22c3d, and the hand-off views that `make views` writes from run 21's final database. It codes 2,000 samples per 1,000 cycles with an 18-cycle turnaround, the routing, DRC and LVS are clean, the function, equivalence, crossing, power-grid and IR checks pass, and SLVT, clock gating, scan and the floorplan meet their targets. It is not signed off: setup, hold, clock slew, port-register skew, insertion delay and skew, data slew and idle and partial power miss, as listed above. At TT it draws 59.1 mW at full load, 28.7 mW in partial load and 12.6 mW in idle (standard cells 52.1, 25.4 and 11.4 mW), estimates on the SRAMs' typical views. The figures of the list above that name run 22 came after the release (see below).
+
+## Since release 1.0
+
+Run 22 (`runs/run22_eco_final.rst`) ran the new last-repair stage (`make eco-final`, `flow/eco_final.tcl`) on run 21's routed database and then the whole sign-off: `SIGNOFF OPEN`, 25 checks passed, slack, clocks and electrical open. The stage repairs slew, setup and hold on the routed wires' extraction, moves late port registers one tree level up, and routes every net again on the global routes that the database keeps. Hold went from -45.4 ps to -6.0 ps at FF and every port register came inside its window, but setup went from -73.4 ps to -83.4 ps, since the repair timed the 4,764 nets that it changed without their wires and its hold buffers on the IBC candidate inputs then cost setup. The moved port registers also raised the worst clock slew. Run 23 (`runs/run23_tree.rst`) built the clock tree by script, a trunk and a four-level H-tree with measured balancing, and judged it at the tree stage and global route on run 21's placement: insertion 394.8 to 483.8 ps and 89.0 ps of skew on estimates, against 446.6 to 606.2 ps and 159.6 ps, but 327 global-route overflows against 168, more hold buffers and 13.3 mW of always-on clock power against 9.2 mW. It stays on branch `htree`. The next work is a repair that times its new nets with their wires, hold repair kept off the IBC input paths where the tree is late, the port-register move bounded by slew and fanout, and a designed tree with fewer balancing buffers.
 
 ## Targets
 
-The figures come from run 21, the release run, unless another run is named. Its record is `runs/run21_full.rst`, and `runs/signoff.csv` holds its sign-off's figures. Run 21 took the RTL of commit 0002439 through the flow of commit 5e22c3d on 14 threads. Its main route left 46 router violations after iteration 8, its ECO repaired slew, setup and hold on the route's extraction (-4.0 ps and +5.0 ps), and its ECO route took every wire off and routed the design again from a new global route, to no violation after iteration 14. As in run 17, routing every net again undid part of the repair.
+The figures come from run 21, the release run, unless another run is named. Its record is `runs/run21_full.rst`. `runs/signoff.csv` holds the figures of the latest sign-off, run 22's. Run 21 took the RTL of commit 0002439 through the flow of commit 5e22c3d on 14 threads. Its main route left 46 router violations after iteration 8, its ECO repaired slew, setup and hold on the route's extraction (-4.0 ps and +5.0 ps), and its ECO route took every wire off and routed the design again from a new global route, to no violation after iteration 14. As in run 17, routing every net again undid part of the repair.
 
 | Target (the specification's) | Bound | Measured | Source | Status |
 |---|---|---|---|---|
@@ -54,7 +58,7 @@ You need the installed `signoff` command (the project's sign-off), Yosys with `r
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on that database, the own checks with their bad inputs, and the scan shift check on the placed netlist. It ends with a line `N passed, N failed`; the last run (commit 79ee428), from a clean clone with an empty HOME, passed 18 of 18 steps in 27 minutes |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-shift`, `make groute`, `make route`, `make eco`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make cts-shift` repairs hold in shift mode after the clock tree. `make eco` repairs slew, setup and hold in `func` and then hold in `shift` on the routed and extracted database, and then routes the design again on the guides of its incremental global route. `make final` reads the ECO's database and also writes the netlist, DEF, SPEF and GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-shift`, `make groute`, `make route`, `make eco`, `make eco-final`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make cts-shift` repairs hold in shift mode after the clock tree. `make eco` repairs slew, setup and hold in `func` and then hold in `shift` on the routed and extracted database, and then routes the design again from a new global route. `make eco-final` repairs once more on the routed wires and routes every net again on the kept global routes. `make final` reads that stage's database and also writes the netlist, DEF, SPEF and GDS |
 | `make layout-picture` | Picture of M2 to M9 of the final GDS, for the run records |
 | `make floorplan-picture` | Picture of the placed macros, cells, clock tree cells and clock gates of the final DEF, without routing |
 | `make views` | Hand-off views from the final database as it stands (no flow stage runs): GDS, LEF, netlist, SPEF, an SDC for each of `func` and `shift`, and a Liberty model and an early model for the min analysis for each of SS and FF, each model and SDC in an OpenROAD session of its own |
