@@ -46,6 +46,8 @@ module denim_regs (
 
   reg        pending_q;
   reg        waiting_q;
+  reg        commit_pending_q;
+  reg        open_q;
 
   wire       ack_seen;
   wire       reload_seen;
@@ -78,6 +80,7 @@ module denim_regs (
   reg [7:0]  block_gray_q;
 
   wire       pending_seen;
+  wire       open_seen;
   wire       ring_running;
 
   // Decode ring writes
@@ -152,6 +155,27 @@ module denim_regs (
       waiting_q <= 1'b1;
   end
 
+  // Mark a pending level that carries a commit. A level raised by the
+  // core's reload alone carries none.
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      commit_pending_q <= 1'b0;
+    else if (transfer)
+      commit_pending_q <= 1'b1;
+    else if (ack_seen)
+      commit_pending_q <= 1'b0;
+  end
+
+  // Hold the open level from a commit until the core has taken it. It is a
+  // flop of its own because waiting and pending swap in one cycle at a
+  // transfer, and their OR can glitch into the core's synchronizer.
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      open_q <= 1'b0;
+    else
+      open_q <= write_commit | waiting_q | transfer | (commit_pending_q & ~ack_seen);
+  end
+
   // Holding bank. A ring reset clears it one cycle after the pending level,
   // so the core never samples it while it changes.
   wire hold_clear = ~ring_rst_n & ~pending_q;
@@ -219,7 +243,7 @@ module denim_regs (
       8'h06:   reg_rdata = {4'd0, staging_lane_en_q, 1'b1};
       8'h07:   reg_rdata = staging_tile_cells_q[7:0];
       8'h08:   reg_rdata = {7'd0, staging_tile_cells_q[8]};
-      8'h09:   reg_rdata = {6'd0, waiting_q, pending_q};
+      8'h09:   reg_rdata = {6'd0, waiting_q & commit_pending_q, open_q};
       8'h0A:   reg_rdata = invalid_count;
       8'h0B:   reg_rdata = block_count;
       8'h0F:   reg_rdata = BLOCK_ID;
@@ -235,6 +259,13 @@ module denim_regs (
     .q     (pending_seen)
   );
 
+  denim_sync #(.WIDTH(1)) u_open_sync (
+    .clk   (clk),
+    .d     (open_q),
+    .clr_n (1'b1),
+    .q     (open_seen)
+  );
+
   denim_sync #(.WIDTH(1)) u_ring_state_sync (
     .clk   (clk),
     .d     (ring_rst_n),
@@ -243,11 +274,14 @@ module denim_regs (
   );
 
   // Commit handshake, core side. The holding bank is read only while the
-  // pending level is seen high and the ring is out of reset.
+  // pending level is seen high and the ring is out of reset. A tile start
+  // waits while a commit is open on the ring side, so that a commit that
+  // waits behind the reload after a core reset, or behind an earlier
+  // commit, still reaches the next tile.
   wire request   = copy_req & ~copy_done_q;
   wire can_copy  = rst_n & pending_seen & ring_running & ~ack_q;
   wire take      = can_copy & (reload_q | request);
-  wire skip      = request & ~reload_q & ~ack_q & ~can_copy;
+  wire skip      = request & ~reload_q & ~ack_q & ~can_copy & ~(open_seen & ring_running);
 
   // Keep the acknowledge through a core reset and clear it with the ring
   // reset instead. A handshake in flight then completes, and the core never

@@ -74,8 +74,8 @@ reason = "acknowledge and reload levels and Gray-coded status counts, each throu
 # Ring levels into the core domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.pending_q*", "u_ring_rst_sync.stage2_q*"]
-reason = "pending level and the ring domain's reset state, each through its own denim_sync"
+from = ["u_regs.pending_q*", "u_regs.open_q*", "u_ring_rst_sync.stage2_q*"]
+reason = "pending and open levels and the ring domain's reset state, each through its own denim_sync"
 
 # Holding bank into the core shadows
 [[crossing]]
