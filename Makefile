@@ -18,7 +18,7 @@ export NUM_CORES
 export RTL_FILES
 
 .PRECIOUS: $(BUILD)/%/inputs.sha
-.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco eco-final final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
 all: place
 
 # Input hashes: a stage reruns when the content of its inputs changes. The
@@ -42,10 +42,7 @@ STAGE_INPUTS_cts := flow/cts.tcl flow/clock_leaves.tcl flow/setup.tcl constraint
 STAGE_INPUTS_cts_shift := flow/cts_shift.tcl flow/setup.tcl constraints/shift.sdc
 STAGE_INPUTS_groute := flow/groute.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_route := flow/route.tcl flow/setup.tcl
-STAGE_INPUTS_eco := flow/eco.tcl flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc
-STAGE_INPUTS_eco_shift := flow/eco.tcl flow/port_clocks.tcl flow/setup.tcl constraints/shift.sdc
-STAGE_INPUTS_eco_route := flow/eco_route.tcl flow/setup.tcl
-STAGE_INPUTS_eco_final := flow/eco_final.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+STAGE_INPUTS_eco_final := flow/eco_final.tcl flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 STAGE_INPUTS_final := flow/final.tcl flow/gds.py flow/setup.tcl constraints/func.sdc
 SETTINGS_END_synth := Floorplan
 SETTINGS_END_floorplan := Power grid
@@ -57,9 +54,6 @@ SETTINGS_END_cts := Global route
 SETTINGS_END_cts_shift := Global route
 SETTINGS_END_groute := Detailed route
 SETTINGS_END_route := ECO
-SETTINGS_END_eco := Fill
-SETTINGS_END_eco_shift := Fill
-SETTINGS_END_eco_route := Fill
 SETTINGS_END_eco_final := Fill
 SETTINGS_END_final := end of settings
 
@@ -101,20 +95,11 @@ route: $(BUILD)/route/route.odb
 $(BUILD)/route/route.odb: $(BUILD)/groute/groute.odb $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E "^route:|DRT-0199|ERROR"
 
-# Timing repair on the routed database, with the changed nets routed again:
-# slew, setup and hold in the functional mode, then hold in shift
-eco: $(BUILD)/eco_route/eco_route.odb
-$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(BUILD)/eco/inputs.sha
-	ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log | grep -E "^eco:|^(wns|tns|worst)|ERROR"
-$(BUILD)/eco_shift/eco_shift.odb: $(BUILD)/eco/eco.odb $(BUILD)/eco_shift/inputs.sha
-	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_shift/eco.log | grep -E "^eco:|^(wns|tns|worst)|ERROR"
-$(BUILD)/eco_route/eco_route.odb: $(BUILD)/eco_shift/eco_shift.odb $(BUILD)/eco_route/inputs.sha
-	ECO_ROUTE_STEP=global $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route/global.log | grep -E "^eco_route:|GRT-0096|ERROR"
-	ECO_ROUTE_STEP=detail $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route/detail.log | grep -E "^eco_route:|DRT-0199|ERROR"
-
-# Last repair on the routed wires, routing only the nets that it changes
+# Timing repair on the routed database: slew, setup and hold in the
+# functional mode, then hold in shift, then the whole design routed again on
+# the global routes that the database keeps
 eco-final: $(BUILD)/eco_final/eco_final.odb
-$(BUILD)/eco_final/eco_final.odb: $(BUILD)/eco_route/eco_route.odb $(BUILD)/eco_final/inputs.sha
+$(BUILD)/eco_final/eco_final.odb: $(BUILD)/route/route.odb $(BUILD)/eco_final/inputs.sha
 	for step in func shift route; do \
 	  ECO_FINAL_STEP=$$step $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/eco_final/$$step.log | grep -E "^eco_final:|^(wns|tns|worst)|DRT-0199|ERROR" || exit 1; \
 	done
@@ -187,11 +172,23 @@ BENCH_BUILD := $(BUILD)/bench
 BENCH_RUNS := workload partial idle mixed tiles window identity reset_core reset_ring backpressure ties wake
 .PHONY: bench model picture layout-picture floorplan-picture ci gplace ci-flow-checks
 bench:
+	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module denim_sci_tb \
-	  -Mdir $(BENCH_BUILD) -j $(NUM_CORES) $(RTL_FILES) tb/models/*.v tests/icg_model.v tb/denim_sci_tb.sv > $(BUILD)/bench.log 2>&1
+	  -Mdir $(BENCH_BUILD) -j $(NUM_CORES) $(RTL_FILES) tb/models/*.v tests/icg_model.v tb/denim_sci_tb.sv \
+	  > $(BUILD)/bench.log 2>&1 || { tail -20 $(BUILD)/bench.log; exit 1; }
+	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  echo "bench: $$run: $$($(BENCH_BUILD)/Vdenim_sci_tb +test=$$run +period_ns=0.889 | grep -E '^FIGURE samples|^BENCH' | tr '\n' ' ')"; \
-	done
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  $(BENCH_BUILD)/Vdenim_sci_tb +test=$$run +period_ns=0.889 > $$log 2>&1; \
+	  status=$$?; \
+	  echo "bench: $$run: $$(grep -E '^FIGURE samples|^BENCH' $$log | tr '\n' ' ')"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "bench: $$run failed, exit status $$status, log $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi; \
+	echo "bench: every run passed"
 
 model:
 	python3 -m unittest model/test_model.py
