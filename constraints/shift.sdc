@@ -29,8 +29,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift on, held at the scan flops' SE pins. OpenSTA passes no clock
+# edge through a clock gate whose SE is held at 1, so a case on the scan_en
+# port would leave every register behind a gate without a clock. The gates'
+# SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # A fanout limit makes repair build buffer trees rather than long chains
 set_max_fanout 24 [current_design]

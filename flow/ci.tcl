@@ -31,13 +31,6 @@ foreach query $empty_queries {
   fail "$mode.sdc: '$query' matches nothing"
 }
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# shift mode is checked with scan_en held on the scan flops only
-if {$mode eq "shift"} {
-  unset_case_analysis [ci_get_ports scan_en]
-  set_case_analysis 1 [ci_get_pins -of_objects [ci_get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-}
-
 # Unconstrained endpoints, missing delays, clocks and loops
 estimate_parasitics -placement
 sta::redirect_string_begin

@@ -6,11 +6,8 @@ set out_dir [stage_dir cts_shift]
 load_stage cts
 set ::clock_tree_built 1
 
-# Shift constraints. OpenSTA passes no clock edge through a clock gate whose
-# SE is held at 1, so the case is set on the scan flops only.
+# Shift constraints
 source constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 estimate_parasitics -placement
