@@ -213,8 +213,11 @@ set eco_repair_passes 10
 set eco_hold_margin 5
 set eco_hold_buffer_percent 10
 # The last repair's hold margin covers the change of the wires when the
-# design is routed again on the same global routes.
+# design is routed again on the same global routes. Run 22 lost up to 16 ps
+# of hold there. Shift hold buffers go on scan inputs only, which no
+# functional path uses, so shift takes a wider margin.
 set eco_final_hold_margin 10
+set eco_final_shift_hold_margin 20
 
 # Port registers that the tree clocks more than port_clock_window ps ahead
 # of the mean arrival get a buffer on their clock, in ps. Sign-off allows
@@ -226,11 +229,10 @@ set port_clock_window 30
 set port_clock_buffers {{12 BUFx4_ASAP7_75t_L} {1000 BUFx8_ASAP7_75t_L}}
 set port_clock_rounds 3
 
-# The ECO routes the repaired design again from a new global route, and it
-# is the last route before the GDS, so it gets more iterations than the main
-# route. It stops early once no violation is left. Run 16's main route left
-# 213 violations after iteration 8, the last iterations taking about a
-# minute each, and its ECO route went from 9 to 3 in iterations 15 and 16.
+# The last repair stage routes the whole design again, and it is the last
+# route before the GDS, so it gets more iterations than the main route. It
+# stops early once no violation is left. Run 22's route of the repaired
+# design reached no violation after iteration 16.
 set eco_droute_end_iteration 24
 
 # Fill

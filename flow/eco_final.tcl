@@ -1,13 +1,11 @@
 # Last repair on the routed design
 #
-# The ECO route routes every net again from a new global route, which moves
-# the clock arrivals that the ECO's hold repair was made against (run 21:
-# +5.0 ps of hold before it, -45.4 ps after). This stage repairs on the
-# routed wires and then routes the design again on the same global routes,
-# so that the wires, and the clock arrivals with them, stay close to what
-# the repair saw. ECO_FINAL_STEP=func repairs slew, setup and hold in func,
-# ECO_FINAL_STEP=shift hold in shift, and ECO_FINAL_STEP=route routes, each
-# in a session of its own.
+# The repair reads the main route's extracted wires, and the stage then
+# routes the whole design again on the global routes that the database
+# keeps, so that the wires, and the clock arrivals with them, stay close to
+# what the repair saw. ECO_FINAL_STEP=func repairs slew, setup and hold in
+# func, ECO_FINAL_STEP=shift hold in shift, and ECO_FINAL_STEP=route routes,
+# each in a session of its own.
 
 source flow/config.tcl
 source flow/setup.tcl
@@ -16,7 +14,7 @@ set out_dir [stage_dir eco_final]
 set step $::env(ECO_FINAL_STEP)
 if {$step in {func shift}} {
   if {$step eq "func"} {
-    load_stage eco_route
+    load_stage route
   } else {
     read_platform
     read_db $out_dir/repaired_func.odb
@@ -29,18 +27,14 @@ if {$step in {func shift}} {
   set block [ord::get_db_block]
   set ::clock_tree_built 1
 
-  # Constraints of the mode, with the case on the scan flops in shift (see
-  # eco.tcl)
+  # Constraints of the mode
   source constraints/$step.sdc
-  if {$step eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  }
   set_dont_use $repair_dont_use
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-  # Time the routed wires in each corner (see eco.tcl)
+  # Time the routed wires in each corner. Extraction alone annotates no wire
+  # to either timing corner, so the SPEF is read back for each.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $out_dir/extracted_$step.spef
@@ -77,13 +71,15 @@ if {$step in {func shift}} {
   global_route -start_incremental
   if {$step eq "func"} {
     source flow/port_clocks.tcl
+    delay_early_port_registers clk $port_clock_window $port_clock_buffers $port_clock_rounds {}
     advance_late_port_registers clk $port_clock_window
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 0 -cap_margin 0
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
   }
-  repair_timing -hold -hold_margin $eco_final_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+  set hold_margin_of_step [expr {$step eq "func" ? $eco_final_hold_margin : $eco_final_shift_hold_margin}]
+  repair_timing -hold -hold_margin $hold_margin_of_step -max_buffer_percent $eco_hold_buffer_percent
   report_wns -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1

@@ -23,7 +23,8 @@ read_constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/final.spef
-# Extraction alone annotates no wire to either timing corner (see eco.tcl)
+# Extraction alone annotates no wire to either timing corner, so the SPEF is
+# read back for each
 read_spef -corner slow $out_dir/final.spef
 read_spef -corner fast $out_dir/final.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths.rpt
