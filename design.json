@@ -69,7 +69,10 @@
       "+test=reset_ring",
       "+test=backpressure",
       "+test=ties",
-      "+test=wake"
+      "+test=wake",
+      "+test=commit_reset_core",
+      "+test=commit_power_up",
+      "+test=commit_release"
     ]
   },
   "spec": "doc/plan.rst",

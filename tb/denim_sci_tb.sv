@@ -16,6 +16,10 @@ module denim_sci_tb;
   localparam int RING_TIMEOUT = 1000;
   localparam int IDLE_CYCLES = 400;
   localparam int WAKE_CELL = 10;
+  localparam int RESET_SETTLE_CYCLES = 40;
+  localparam real COMMIT_GAP_NS = 40.0;
+  localparam real COMMIT_LEAD_NS = 160.0;
+  localparam int COMMIT_STEPS = 5;
 
   localparam int DEC = 0;
   localparam int REC = 1;
@@ -127,6 +131,9 @@ module denim_sci_tb;
   bit opt_ring_reset = 1'b0;
   bit opt_ring_random = 1'b0;
   bit opt_wake = 1'b0;
+  bit opt_commit_reset = 1'b0;
+  bit opt_commit_power = 1'b0;
+  bit opt_commit_release = 1'b0;
   int gap_cand = 0;
   int gap_src = 0;
   int gap_ref = 0;
@@ -185,6 +192,7 @@ module denim_sci_tb;
   bit ref_sent = 1'b0;
   bit cdf_sent = 1'b0;
   bit inputs_hold = 1'b1;
+  real tile_first_ns = 0.0;
 
   // Output streams
   int out_next [0:2];
@@ -217,6 +225,8 @@ module denim_sci_tb;
   bit core_reset_done = 1'b0;
   bit restart_untiled = 1'b0;
   longint release_cycle = 0;
+  real release_ns = 0.0;
+  int errors_at_rewind = 0;
   longint start_cycle = 0;
   longint last_progress_cycle = 0;
   longint cycle_limit = 0;
@@ -724,6 +734,8 @@ module denim_sci_tb;
     ref_sent = ref_valid && ref_ready;
     cdf_sent = cdf_valid && cdf_ready;
     if (cand_sent) begin
+      if (cand_next == tile_cand_lo[cand_tile[cand_next]])
+        tile_first_ns = $realtime;
       if (opt_half_rate)
         cand_due = cycle + (cand_size8[cand_next] ? 64 : 16);
       cand_next++;
@@ -1063,9 +1075,8 @@ module denim_sci_tb;
   endtask
 
   // Tile configuration
-  task automatic program_tile(int tile);
+  function automatic int queue_settings(int tile);
     logic [63:0] setting;
-    int id;
     setting = config_mem[tile];
     void'(ring_queue(8'h00, 8'h00, setting[7:0], 1'b0, 8'h00));
     void'(ring_queue(8'h00, 8'h01, setting[15:8], 1'b0, 8'h00));
@@ -1075,7 +1086,12 @@ module denim_sci_tb;
     void'(ring_queue(8'h00, 8'h05, setting[47:40], 1'b0, 8'h00));
     void'(ring_queue(8'h00, 8'h06, {4'd0, setting[51:48]}, 1'b0, 8'h00));
     void'(ring_queue(8'h00, 8'h07, setting[59:52], 1'b0, 8'h00));
-    void'(ring_queue(8'h00, 8'h08, {7'd0, setting[60]}, 1'b0, 8'h00));
+    return ring_queue(8'h00, 8'h08, {7'd0, setting[60]}, 1'b0, 8'h00);
+  endfunction
+
+  task automatic program_tile(int tile);
+    int id;
+    void'(queue_settings(tile));
     id = ring_queue(8'h00, 8'h09, 8'h01, 1'b0, 8'h00);
     ring_wait(id);
     if (ring_lost[id]) begin
@@ -1580,6 +1596,296 @@ module denim_sci_tb;
     finish_run();
   endtask
 
+  // Commits that meet a core reset
+  function automatic int output_errors();
+    return out_errors[DEC] + out_errors[REC] + out_errors[LVL];
+  endfunction
+
+  // Point every stream at a tile's first beat and hold its first candidate beat until its commit is known
+  function automatic void rewind_tile(int tile);
+    for (int other = 0; other < n_tiles; other++)
+      gate_open[other] = 1'b0;
+    commit_ns[tile] = 1.0e12;
+    ref_released[tile] = 1'b1;
+    out_next[DEC] = tile_cand_lo[tile];
+    out_next[REC] = tile_beat_lo[tile];
+    out_next[LVL] = tile_lvl_lo[tile];
+    for (int stream = 0; stream < 3; stream++)
+      out_waiting[stream] = 1'b0;
+    cand_next = tile_cand_lo[tile];
+    src_next = tile_beat_lo[tile];
+    ref_next = tile_beat_lo[tile];
+    cdf_next = tile_cdf_lo[tile];
+    errors_at_rewind = output_errors();
+  endfunction
+
+  function automatic bit tile_complete(int tile);
+    return out_next[DEC] >= tile_cand_lo[tile + 1] && out_next[REC] >= tile_beat_lo[tile + 1]
+           && out_next[LVL] >= tile_lvl_lo[tile + 1] && cand_next >= tile_cand_lo[tile + 1]
+           && src_next >= tile_beat_lo[tile + 1] && ref_next >= tile_beat_lo[tile + 1]
+           && cdf_next >= tile_cdf_lo[tile + 1];
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    while ($realtime < time_ns)
+      core_step();
+  endtask
+
+  // Give up on a stalled tile before the watchdog ends the run, since the next core reset clears it
+  task automatic receive_tile(int tile, string label);
+    while (!tile_complete(tile)) begin
+      core_step();
+      if (cycle - last_progress_cycle > STALL_CYCLES / 2) begin
+        fail($sformatf("tile %0d %s stalled at dec %0d, rec %0d, lvl %0d, cand %0d of beats %0d to %0d", tile, label,
+                       out_next[DEC], out_next[REC], out_next[LVL], cand_next, tile_cand_lo[tile],
+                       tile_cand_lo[tile + 1]));
+        break;
+      end
+    end
+    drain_mode = 1'b1;
+    repeat (DRAIN_CYCLES) core_step();
+    drain_mode = 1'b0;
+    note($sformatf("tile %0d %s: dec %0d of %0d, rec %0d of %0d, lvl %0d of %0d beats, %0d mismatches", tile, label,
+                   out_next[DEC] - tile_cand_lo[tile], tile_cand_lo[tile + 1] - tile_cand_lo[tile],
+                   out_next[REC] - tile_beat_lo[tile], tile_beat_lo[tile + 1] - tile_beat_lo[tile],
+                   out_next[LVL] - tile_lvl_lo[tile], tile_lvl_lo[tile + 1] - tile_lvl_lo[tile],
+                   output_errors() - errors_at_rewind));
+  endtask
+
+  task automatic assert_core_reset();
+    inputs_hold = 1'b1;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    quiet_reported = 1'b0;
+    note("core reset asserted, ring running");
+    core_step();
+    ready_quiet = 1'b1;
+    out_quiet = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_ready_seen = 1'b0;
+    release_cycle = cycle;
+    release_ns = $realtime;
+    last_progress_cycle = cycle;
+    note("core reset released");
+
+    // The reset synchronizer holds the core for two more edges and the ready flops load one later
+    fork
+      begin
+        repeat (3) core_step();
+        ready_quiet = 1'b0;
+        out_quiet = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Power-up with the ring released first and the core held in reset
+  task automatic power_up_core_held();
+    #(control_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    inputs_hold = 1'b1;
+    ring_hold = 1'b1;
+    core_in_reset = 1'b1;
+    ring_in_reset = 1'b1;
+    note("resets asserted");
+    fork
+      begin
+        repeat (2) ring_step();
+        ring_quiet = 1'b1;
+        repeat (4) ring_step();
+        ring_quiet = 1'b0;
+        ring_rst_n = 1'b1;
+        ring_in_reset = 1'b0;
+        ring_hold = 1'b0;
+      end
+      begin
+        repeat (2) core_step();
+        ready_quiet = 1'b1;
+        out_quiet = 1'b1;
+      end
+    join
+    start_cycle = cycle;
+    last_progress_cycle = cycle;
+    note("ring reset released, core held in reset");
+  endtask
+
+  // Stage and commit a tile's configuration with the core in reset, offer its inputs 40 ns after the
+  // commit's data byte and release the core 160 ns after it
+  task automatic commit_in_reset(int tile);
+    int id;
+    logic [7:0] value;
+    repeat (RESET_SETTLE_CYCLES) core_step();
+    ring_wait(queue_settings(tile));
+
+    // The core's own reload request must not show in COMMIT
+    ring_read(8'h09, value);
+    if (value !== 8'h00)
+      fail($sformatf("COMMIT read %02h with the core in reset before any commit, expected 00", value));
+    note($sformatf("tile %0d staged with the core in reset, COMMIT read %02h", tile, value));
+
+    id = ring_queue(8'h00, 8'h09, 8'h01, 1'b0, 8'h00);
+    while (!ring_entered_ns.exists(id))
+      ring_step();
+    commit_ns[tile] = ring_entered_ns[id];
+    gate_open[tile] = 1'b1;
+    note($sformatf("tile %0d committed with the core in reset, commit data byte entered at %0.3f ns", tile,
+                   commit_ns[tile]));
+
+    // Read COMMIT back while the core is still in reset
+    fork
+      begin
+        ring_read(8'h09, value);
+        if (value !== 8'h01)
+          fail($sformatf("COMMIT read %02h with the core in reset after tile %0d's commit, expected 01", value,
+                         tile));
+        note($sformatf("COMMIT read %02h with the core in reset", value));
+      end
+      begin
+        wait_until(commit_ns[tile] + COMMIT_GAP_NS);
+        inputs_hold = 1'b0;
+        note("inputs offered with the core in reset");
+      end
+    join
+    if (ring_lost[id])
+      fail($sformatf("commit of tile %0d lost", tile));
+    if ($realtime > commit_ns[tile] + COMMIT_LEAD_NS)
+      fail("the COMMIT read returned after the planned core reset release");
+    wait_until(commit_ns[tile] + COMMIT_LEAD_NS);
+    release_core_reset();
+  endtask
+
+  // Commit a tile's configuration so that its data byte enters offset_ns after the core reset release
+  task automatic commit_after_release(int tile, real offset_ns);
+    int id;
+    real entry_ns;
+    logic [7:0] value;
+    assert_core_reset();
+    rewind_tile(tile);
+    repeat (RESET_SETTLE_CYCLES) core_step();
+    ring_wait(queue_settings(tile));
+
+    // The data byte enters three ring edges after its packet is queued
+    ring_step();
+    entry_ns = $realtime - RING_CONTROL_NS + 28.0 * RING_HALF_NS;
+    fork
+      begin
+        wait_until(entry_ns - offset_ns);
+        release_core_reset();
+        gate_open[tile] = 1'b1;
+        inputs_hold = 1'b0;
+      end
+      begin
+        while ($realtime - RING_CONTROL_NS + 6.0 * RING_HALF_NS < entry_ns - 1.0)
+          ring_step();
+        id = ring_queue(8'h00, 8'h09, 8'h01, 1'b0, 8'h00);
+        while (!ring_entered_ns.exists(id))
+          ring_step();
+        commit_ns[tile] = ring_entered_ns[id];
+      end
+    join
+    note($sformatf("tile %0d committed, commit data byte entered %0.3f ns after the core reset release", tile,
+                   commit_ns[tile] - release_ns));
+    if (commit_ns[tile] < release_ns || commit_ns[tile] > release_ns + 100.0)
+      fail($sformatf("commit data byte entered %0.3f ns after the release, outside 0 to 100 ns",
+                     commit_ns[tile] - release_ns));
+
+    // The core may take the commit before the read passes, but no earlier commit is open
+    ring_read(8'h09, value);
+    if (value[7:1] != 7'd0)
+      fail($sformatf("COMMIT read %02h after a commit made just after the core reset release", value));
+    note($sformatf("COMMIT read %02h", value));
+  endtask
+
+  task automatic first_beat_taken(int tile);
+    while (cand_next == tile_cand_lo[tile])
+      core_step();
+    note($sformatf("tile %0d's first candidate beat taken %0.1f ns after the release, %0.1f ns after the commit",
+                   tile, tile_first_ns - release_ns, tile_first_ns - commit_ns[tile]));
+    if (tile_first_ns < commit_ns[tile] + COMMIT_GAP_NS)
+      fail($sformatf("tile %0d's first candidate beat went in less than 40 ns after its commit", tile));
+  endtask
+
+  task automatic run_commit();
+    logic [7:0] value;
+    real offset_ns;
+
+    load_case(case_name);
+    if (n_tiles != 2 || config_mem[0] == config_mem[1])
+      fail($sformatf("case %s must hold two tiles under different configurations", case_name));
+    if (error_count > 0) begin
+      finish_run();
+      return;
+    end
+    out_total[DEC] = n_dec;
+    out_total[REC] = n_rec;
+    out_total[LVL] = n_lvl;
+    cycle_limit = 200000 + 40 * longint'(COMMIT_STEPS) * longint'(n_lvl);
+
+    // Tile 1 is the first tile after the power-up
+    if (opt_commit_power) begin
+      power_up_core_held();
+      run_active = 1'b1;
+      rewind_tile(1);
+      commit_in_reset(1);
+      first_beat_taken(1);
+      receive_tile(1, "after the power-up");
+    end else begin
+
+      // Tile 0 under its own commit, taken before the core reset
+      apply_resets();
+      run_active = 1'b1;
+      rewind_tile(0);
+      wait_block_ready();
+      program_tile(0);
+      gate_open[0] = 1'b1;
+      wait_commit_taken(0);
+      receive_tile(0, "before the core reset");
+      ring_expect(8'h09, 8'h00);
+
+      if (opt_commit_reset) begin
+        assert_core_reset();
+        rewind_tile(1);
+        commit_in_reset(1);
+        first_beat_taken(1);
+        receive_tile(1, "after the core reset");
+      end else begin
+        for (int step = 0; step < COMMIT_STEPS; step++) begin
+
+          // Code tile 0 again, so that the holding bank holds its configuration at the reset
+          if (step > 0) begin
+            assert_core_reset();
+            rewind_tile(0);
+            repeat (RESET_SETTLE_CYCLES) core_step();
+            release_core_reset();
+            inputs_hold = 1'b0;
+            wait_block_ready();
+            program_tile(0);
+            gate_open[0] = 1'b1;
+            receive_tile(0, "after a core reset");
+          end
+          offset_ns = 1.0 + 9.9 * step;
+          note($sformatf("commit aimed at %0.1f ns after the core reset release", offset_ns));
+          commit_after_release(1, offset_ns);
+          first_beat_taken(1);
+          receive_tile(1, $sformatf("with the commit %0.1f ns after the release", commit_ns[1] - release_ns));
+        end
+      end
+    end
+    run_active = 1'b0;
+
+    // Final register reads
+    ring_expect(8'h09, 8'h00);
+    ring_expect(8'h0F, 8'h5C);
+    for (int address = 0; address <= 8'h08; address++)
+      ring_read(address, value);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    finish_run();
+  endtask
+
   // Idle core, ring traffic only
   task automatic run_idle();
     logic [7:0] value;
@@ -1720,6 +2026,18 @@ module denim_sci_tb;
         case_name = "tiles";
         opt_ring_reset = 1'b1;
       end
+      "commit_reset_core": begin
+        case_name = "commit";
+        opt_commit_reset = 1'b1;
+      end
+      "commit_power_up": begin
+        case_name = "commit";
+        opt_commit_power = 1'b1;
+      end
+      "commit_release": begin
+        case_name = "commit";
+        opt_commit_release = 1'b1;
+      end
       "backpressure": begin
         case_name = "workload";
         opt_random_ready = 1'b1;
@@ -1788,6 +2106,8 @@ module denim_sci_tb;
           run_idle();
         else if (opt_wake)
           run_wake();
+        else if (opt_commit_reset || opt_commit_power || opt_commit_release)
+          run_commit();
         else
           run_case();
       end

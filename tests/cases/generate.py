@@ -569,6 +569,29 @@ def case_ties(rng):
                                  cdf_bank(rng, 0.3, 0.85)))
     return tiles
 
+
+def case_commit(rng):
+    tiles = []
+    glyphs = glyph_set(rng, 12)
+
+    # Tile of 16 cells in two rows, every lane
+    pattern = (0, 0, 64, 16, 10, 13)
+    layout = [("pattern", pattern), ("text", (64, 0, 104, 16)), ("columns", (104, 0, 128, 16))]
+    planes = screen_planes(rng, 16, 2, layout, glyphs)
+    config = legal_config(lam=256, qstep=40, lane_en=0b1111, tile_cells=16)
+    candidates = screen_candidates(rng, 16, pattern, steady_row=1)
+    tiles.append(model.code_tile(config, planes, split_flags(rng, 32, 8), candidates, cdf_bank(rng, 0.6, 0.5)))
+
+    # Tile of 4 cells in three rows with every other setting changed and lane 3 off
+    pattern = (0, 0, 20, 24, 10, 13)
+    layout = [("pattern", pattern), ("rows", (20, 0, 32, 24))]
+    planes = screen_planes(rng, 4, 3, layout, glyphs)
+    config = legal_config(lam=1500, qstep=112, lane_en=0b0111, tile_cells=4)
+    candidates = screen_candidates(rng, 4, pattern, steady_row=1)
+    tiles.append(model.code_tile(config, planes, split_flags(rng, 12, 4), candidates, cdf_bank(rng, 0.5, 0.6)))
+    return tiles
+
+
 CASES = [
     ("workload", 11, case_workload,
      "Screen content (text, flat areas, bars, a repeated pattern), split cells with six 8x8 cells, "
@@ -595,6 +618,9 @@ CASES = [
      "A tile of 32 cells with LANE_EN 0b0011, then a tile of 24 cells with every lane, whose "
      "vectors are valid from cell row 1 on, and a tile at QSTEP 16 where lane 3 wins by one rate "
      "step while coding levels of 63 that cost under 128"),
+    ("commit", 19, case_commit,
+     "A tile of 16 cells under one configuration, then a tile of 4 cells with LAMBDA 1500, QSTEP "
+     "112 and LANE_EN 0b0111, for commits that meet a core reset"),
 ]
 
 
