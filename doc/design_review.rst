@@ -90,7 +90,7 @@ The architecture plan was reviewed against the requirements alone, in three pass
    * - R4
      - The position of the reference area relative to the cell was open, so the fetch unit and the block could disagree and a cell row change could stall on the circular store.
      - Serious
-     - The area is the 32 rows above the cell row and columns ``8c-24`` to ``8c+39``, cut at the tile's edges. The fetch order runs by cell row, and a new row's first five columns fit the free slots in tiles of 12 cells and more.
+     - The area is the 32 rows above the cell row and columns ``8c-24`` to ``8c+39``, cut at the tile's edges. The fetch order runs by cell row and the slots run on across a row change, so a row change costs no cycles when the round trip from a cell's last ``rec_`` beat to the fetch of its column for the next cell row fits in (``TILE_CELLS`` - 6) cell times. Tiles 4 and 5 cells wide never meet this.
      - ``window``, ``workload`` (row changes at full rate), model test of the area edges
 
 Unit clock gates

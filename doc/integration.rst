@@ -56,8 +56,8 @@ At power-up, start both clocks, assert ``rst_n`` and ``ring_rst_n`` together, an
 
 You can reset either domain alone:
 
-- A core reset empties the pipeline, the window's and CDF banks' valid state, the source and candidate buffers and the cost table. The ready outputs come back as at power-up, with the configuration in the holding bank. The first cell after release is a tile start, the fetch restarts at cell row 0, and the entropy coder must write a CDF bank afresh.
-- A ring reset returns the staging and holding registers to their reset values and clears the pending level and the waiting bit. The core goes on coding with the configuration that it holds, and a commit lost in this way must be made again.
+- A core reset empties the pipeline, the window's and CDF banks' valid state, the source and candidate buffers and the cost table. The ready outputs come back as at power-up, with the configuration in the holding bank. A commit made during the reset applies to the first tile after it, under the same 40 ns rule as any commit. The first cell after release is a tile start, the fetch restarts at cell row 0, and the entropy coder must write a CDF bank afresh.
+- A ring reset returns the staging and holding registers to their reset values and clears every open commit. The core goes on coding with the configuration that it holds, and a commit lost in this way must be made again.
 
 Scan
 ----
@@ -85,11 +85,11 @@ Interface                       Edge    Budget (ps)  Note
 Driving the block
 -----------------
 
-- Program a tile's configuration with writes of registers 0x00 to 0x08 and a ``COMMIT`` write, and send the tile's first candidate beat at least 40 ns after the commit's data byte. A commit applies to one tile start. Read ``COMMIT`` bit 0 to see whether it is still pending.
+- Program a tile's configuration with writes of registers 0x00 to 0x08 and a ``COMMIT`` write. The tile's first candidate beat must transfer on ``ibc_cand_`` at least 40 ns after the commit's data byte transfers on ``ring_in_``, with no earlier commit still open. A commit applies to one tile start. ``COMMIT`` bit 0 reads 1 until the core has taken the commit.
 - Write one complete CDF bank for each tile, words 0 to 31 with ``cdf_last`` on the last word. The tile start waits for it.
 - Send the reference fetch in the order of the interface page. ``ref_addr`` is the window word, whose slot follows the count of columns fetched since the tile start, so a new cell row continues in the next slots.
 - A tile holds whole cell rows and is 4 to 480 cells wide.
-- With every ready high and every input offered at once, the block sustains two reconstructed samples a cycle. The fetch has to stay up to two tile columns ahead of the area in use.
+- With every ready high and every input offered at once, the block sustains two reconstructed samples a cycle within a tile, and each tile start costs about 250 cycles. The fetch has to stay up to two tile columns ahead of the area in use. A cell row change costs no cycles when the round trip from a cell's last ``rec_`` beat to the fetch of its column for the next cell row fits in (``TILE_CELLS`` - 6) cell times of 96 cycles, which tiles 4 and 5 cells wide never meet. Below that the rate falls under two samples a cycle (interface page, section "Throughput").
 
 Power
 -----

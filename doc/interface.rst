@@ -6,7 +6,7 @@ Denim-SCI codes 4x4 and 8x8 blocks of three 8-bit planes and returns, for every 
 Transfers
 ---------
 
-Every interface is valid/ready. A beat transfers on a rising edge of its clock where both valid and ready are high. Once a sender raises valid it holds valid and data until the beat transfers. Ready may fall and rise at any time. The block never takes a beat while the logic behind the port is in reset, and its outputs carry no valid beat during reset.
+Every interface is valid/ready. A beat transfers on a rising edge of its clock where both valid and ready are high. Once a sender raises valid it holds valid and data until the beat transfers. Ready may fall and rise at any time. A reset takes effect at the first rising edge of its domain's clock after ``rst_n`` or ``ring_rst_n`` falls. A beat can still transfer on that edge. An input beat taken there is discarded with the domain's state, and an output beat sent there is a valid beat from before the reset. From the next edge on, the domain's ports take no beat and carry no valid beat until the reset is released.
 
 Ports
 -----
@@ -49,7 +49,7 @@ Port                      Dir     Width  Edge   Use
 Coding order
 ------------
 
-A tile is coded in 8x8 cells in raster order. The tile is ``TILE_CELLS`` cells wide and holds whole cell rows, and cell ``n`` of the tile (counting from 0 at the tile start) stands in cell row ``n / TILE_CELLS`` and cell column ``n % TILE_CELLS``. A cell is either one 8x8 block for each plane or split into four 4x4 blocks for each plane, taken in Z order (upper left, upper right, lower left, lower right). Planes are interleaved at each block, so a split cell is coded as Y0 U0 V0 Y1 U1 V1 Y2 U2 V2 Y3 U3 V3 and an unsplit cell as Y U V. Every stream below follows this order, and none of them carries more than one tile's blocks ahead of the block's own count. Sample positions are given within the tile and within the plane, with (0, 0) at the tile's upper left corner.
+A tile is coded in 8x8 cells in raster order. The tile is ``TILE_CELLS`` cells wide and holds whole cell rows, and cell ``n`` of the tile (counting from 0 at the tile start) stands in cell row ``n / TILE_CELLS`` and cell column ``n % TILE_CELLS``. A cell is either one 8x8 block for each plane or split into four 4x4 blocks for each plane, taken in Z order (upper left, upper right, lower left, lower right). Planes are interleaved at each block, so a split cell is coded as Y0 U0 V0 Y1 U1 V1 Y2 U2 V2 Y3 U3 V3 and an unsplit cell as Y U V. Every stream below follows this order. An input stream may run ahead of the decisions up to the end of the tile after the one being decided, and the CDF stream as far as ``cdf_ready`` lets it. Sample positions are given within the tile and within the plane, with (0, 0) at the tile's upper left corner.
 
 Candidate beats
 ---------------
@@ -98,7 +98,7 @@ A reference beat carries an 8 x 4 tile of one plane. Sample (row ``r``, column `
 
 which is also the word written in each of the four window banks. The last term is the window slot of the column. It counts the columns fetched since the tile start, modulo 10, and does not return to 0 at a new cell row, so the first columns of a cell row take the slots after those of the previous row's last columns. For example, in a tile 16 cells wide, column 0 of cell row 1 goes to slot 6.
 
-The block holds ``ref_ready`` low while the slot of the next column still holds a column that a block in flight may read, and it starts no block before all columns of its cell's area are written. A fetch write and a block-copy read therefore never meet on one patch. The fetch for a tile starts again at cell row 0, slot 0, after each tile start and after each core reset.
+The block holds ``ref_ready`` low while the slot of the next column still holds a column that a block in flight may read, and it starts no block before all columns of its cell's area are written. A fetch write and a block-copy read therefore never meet on one patch. The fetch for a tile starts again at cell row 0, slot 0, after each tile start and after each core reset. A fetch may run on into the next tile. The block takes that tile's first columns only where their slots are free of the current tile's last area (at most six columns, and two more beats that wait at the port), and holds ``ref_ready`` low for the rest until that tile has started.
 
 A block vector (``dx``, ``dy``) of a block at (``x``, ``y``) and size ``s`` is valid when the reference block, rows ``y+dy`` to ``y+dy+s-1`` and columns ``x+dx`` to ``x+dx+s-1``, lies wholly inside its cell's area and inside the tile. An invalid vector takes its lane out of the decision, and the block counts it in ``INVALID_COUNT``, whether or not its lane is enabled.
 
@@ -116,7 +116,7 @@ Bits       Field       Meaning
 [5:4]      plane       plane of the block
 [6]        split       1 for a 4x4 block
 [7]        tile        1 on the first block of a tile
-[15:8]     count       block number within the tile, modulo 256
+[15:8]     count       block number within the tile, modulo 256, counted from 0 at its first block over all planes in coding order
 =========  ==========  ==============================================================
 
 Level beats
@@ -145,7 +145,7 @@ CDF writes
 
 The entropy coder writes CDF banks over ``cdf_``. Each beat writes word ``cdf_addr`` of the current write bank with four 15-bit values, value ``4*cdf_addr + i`` at bits ``[16i+14:16i]`` (bit ``16i+15`` is ignored). Words 0 to 31 hold the 128 inverse cumulative values that the converter reads (AV1 stores 32768 minus the cumulative count). The beat with ``cdf_last`` set completes the bank, and later writes go to the other bank.
 
-Each tile start consumes one complete bank: the block converts it into the cost table and then frees it. A tile start that finds no complete bank waits for one. ``cdf_ready`` is low while the current write bank is complete and not yet consumed, so a CDF write never reaches the bank being converted.
+Each tile start consumes one complete bank: the block converts it into the cost table and then frees it. A tile start that finds no complete bank waits for one. ``cdf_ready`` falls within two beats once the current write bank is complete and not yet consumed. Beats taken meanwhile wait at the port until that bank is freed, so a CDF write never reaches the bank being converted.
 
 Register ring
 -------------
@@ -177,19 +177,23 @@ Addr    Name                  Access  Reset     Meaning
 0x06    ``LANE_EN``           rw      0x0F      lane enables, bits 3..0 (bit 0 reads 1)
 0x07    ``TILE_CELLS_LO``     rw      0x10      tile width in cells, bits 7..0
 0x08    ``TILE_CELLS_HI``     rw      0x00      tile width in cells, bit 8 (bit 0)
-0x09    ``COMMIT``            rw      0x00      write: commit; read: bit 0 pending, bit 1 waiting
+0x09    ``COMMIT``            rw      0x00      write: commit; read: bit 0 open, bit 1 waiting
 0x0A    ``INVALID_COUNT``     r       0x00      invalid block vectors, modulo 256
 0x0B    ``BLOCK_COUNT``       r       0x00      decided blocks, modulo 256
 0x0F    ``ID``                r       0x5C      block identifier
 ======  ====================  ======  ========  =========================================================
 
-Other addresses read 0 and ignore writes. Unused bits read 0.
+Other addresses read 0 and ignore writes. Unused bits read 0. The reset values of ``INVALID_COUNT`` and ``BLOCK_COUNT`` are those of a core reset, and the others those of a ring reset.
 
-The registers at 0x00 to 0x08 are a staging copy that you may write at any time. A write of any value to ``COMMIT`` copies all of them into a holding bank and raises the pending level. The core reads only the holding bank. It copies the bank into its own shadows at the next tile start, after every block in flight has left the reconstruction lane, and acknowledges, and the acknowledge clears the pending level. The holding bank does not change from the commit until that handshake has completed. A commit made in that time sets the waiting bit and is transferred, from the staging registers as they are then, once the handshake has completed. A commit therefore applies to exactly one tile start, the first at which the core sees its pending level, and every block is coded under one configuration. You make sure that a commit applies to the next tile by sending that tile's first candidate beat at least 40 ns after the commit's data byte has entered the ring.
+The registers at 0x00 to 0x08 are a staging copy that you may write at any time. A write of any value to ``COMMIT`` copies all of them into a holding bank and raises the pending level. The core reads only the holding bank. It copies the bank into its own shadows at the next tile start, after every block in flight has left the reconstruction lane, and acknowledges, and the acknowledge clears the pending level. The holding bank does not change from the commit until that handshake has completed. A commit made in that time waits and is transferred, from the staging registers as they are then, once the handshake has completed. A commit is open from the write until the core has taken it, and a tile start goes on without a copy only when no commit is open. One that finds a commit open but not yet pending waits for its pending level and takes it, which costs the ring handshake round trip (a few ring cycles). A commit therefore applies to exactly one tile start, and every block is coded under one configuration.
+
+``COMMIT`` bit 0 reads 1 while a commit is open, and bit 1 reads 1 while a commit waits behind an earlier commit that the core has not yet taken. The core's own copy after a core reset does not show in ``COMMIT``. Commits that wait together merge into one, which takes the staging registers as they are when it is transferred.
+
+A commit applies to the next tile when that tile's first candidate beat transfers on ``ibc_cand_`` at least 40 ns after the commit's data byte transfers on ``ring_in_``, and no earlier commit is still open.
 
 The legal settings are ``QSTEP`` from 4 to 1828 with ``QRECIP * QSTEP`` at most ``65536 + QSTEP`` (round(65536 / ``QSTEP``) meets it), and ``TILE_CELLS`` from 4 to 480. Lane 0 is always enabled, whatever ``LANE_EN`` bit 0 holds.
 
-``INVALID_COUNT`` and ``BLOCK_COUNT`` are counted in the core and cross into the ring domain, so a read may lag the core by a few ring cycles.
+``INVALID_COUNT`` and ``BLOCK_COUNT`` are counted in the core and cross into the ring domain. A read includes every block decided, and every invalid vector counted, before the read's header transferred on ``ring_in_``.
 
 Resets
 ------
@@ -198,7 +202,11 @@ Resets
 
 A core reset alone empties the block pipeline, the window's and CDF banks' valid state, the source and candidate buffers, and the cost table. Every core ready output (``ibc_cand_ready``, ``src_ready``, ``ref_ready``, ``cdf_ready``) stays low after release until the core has taken one configuration copy, which it requests from the ring domain by itself, whatever the pending level and without a tile start. The first cell after release is a tile start, the fetch restarts at cell row 0, and the entropy coder writes a CDF bank afresh.
 
-A ring reset alone returns the staging and holding registers to their reset values and clears the pending level and waiting bit, without setting them. The core keeps coding with its shadows and takes no copy while the ring domain is in reset. A commit lost in this way must be made again.
+The core's own copy takes a commit that is pending at the time and clears it, so ``COMMIT`` reads 0 afterwards. A commit that waits behind that copy, made during the reset or just after it, is transferred once the copy's handshake has completed, and the first tile start after the release waits for it and takes it. A commit made while the ring domain runs therefore applies to the next tile under the 40 ns rule, whether or not the core is in reset.
+
+A core reset restarts ``INVALID_COUNT`` and ``BLOCK_COUNT`` at 0, and a ring reset leaves them. The core reset clears their crossing in one step rather than one bit at a time, and the ring domain sees the clear up to two ring cycles later, so a read during a core reset, or within two ring cycles of its start, may return any value.
+
+A ring reset alone returns the staging and holding registers to their reset values and clears every open commit without making one, so ``COMMIT`` reads 0. The core keeps coding with its shadows and takes no copy while the ring domain is in reset. A commit lost in this way must be made again.
 
 Where requests meet
 -------------------
@@ -209,10 +217,11 @@ Case                                               Outcome
 Fetch write and block-copy read on one patch       Never meet: the slot is written only once no block in flight uses it
 Block vector outside its cell's area               Lane left out of the decision, ``INVALID_COUNT`` counts it
 Block whose area is not yet written                Held in the sequencer until every column of the area is written
-CDF write to the bank being converted              Not possible: ``cdf_ready`` is low while that bank is the write bank
+CDF write to the bank being converted              Not possible: the beat waits at the port until the bank is freed
 Tile start before a CDF bank is complete           The tile start waits for ``cdf_last``
 Ring write while blocks flow                       Staged at once, used from the tile start after the next ``COMMIT``
 Commit while an earlier commit is pending          Held as waiting, transferred after the acknowledge
+Commit during a core reset                         Taken by the core's own copy, or by the first tile start after it
 Lane enable changed in mid-tile                    Takes effect at the tile start that takes the commit
 Every enabled candidate invalid                    Lane 0 wins, since it is always enabled and always valid
 Equal block costs                                  The lower lane wins
@@ -223,4 +232,6 @@ Ring reset during coding                           Coding goes on with the shado
 Throughput
 ----------
 
-With every ready high and every input offered as soon as the previous beat is accepted, the block emits two reconstructed samples a cycle, 2.25 Gsample/s at 1.125 GHz, in 4x4 and 8x8 cells alike. The fetch has to keep at most two tile columns ahead of the cell's area for this. A cell row change costs no cycles at any tile width. Because the slots run on across the change, the columns of the new row's first area are fetched while the previous row's last cells are still being coded.
+With every ready high and every input offered as soon as the previous beat is accepted, the block emits two reconstructed samples a cycle within a tile, 2.25 Gsample/s at 1.125 GHz, in 4x4 and 8x8 cells alike. The fetch has to keep at most two tile columns ahead of the cell's area for this. Each tile start costs about 250 cycles, in which the pipeline drains, the cost table is converted and the new tile's first area is fetched, so a tile of ``N`` cells takes about ``96 N + 250`` cycles. A tile start that finds a commit open adds up to the ring handshake round trip.
+
+The first area of cell row ``R`` holds the reconstruction of cells (``R-1``, 0) to (``R-1``, 4). A cell row change therefore costs no cycles when the round trip from a cell's last ``rec_`` beat to the fetch of its column for the next cell row fits in (``TILE_CELLS`` - 6) cell times of 96 cycles. Otherwise the change costs about the difference, and the rate falls below two samples a cycle. In tiles 4 and 5 cells wide the first area needs the previous row's last cell, so every row change costs cycles. For example, with a fetch that sends a column once the cell above it has left ``rec_`` and a memory round trip of 100 ns, a tile 4 cells wide gives 1,320 samples per 1,000 cycles and one 8 cells wide 2,000. With 300 ns, 8 cells wide gives 1,700 and 10 cells wide 2,000.

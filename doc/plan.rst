@@ -62,12 +62,12 @@ Block copy validity. The reference area of the cell in cell row ``R`` and column
 Configuration
 -------------
 
-Quantizer, lambda, lane enables and tile width take effect only at a tile start, once every block in flight has left the reconstruction lane, so that each block is coded under one configuration. The converter runs at the same point. The register ring accepts writes at any time into a staging copy. A commit moves the staging copy into a holding bank, which stays frozen until the core has copied it and its acknowledge has returned, and a commit made meanwhile waits and is transferred afterwards. The crossing is a four-phase handshake on a pending level and an acknowledge level, each through a two-flop synchronizer, and the holding bank is sampled by the core only while the pending level is high and therefore stable.
+Quantizer, lambda, lane enables and tile width take effect only at a tile start, once every block in flight has left the reconstruction lane, so that each block is coded under one configuration. The converter runs at the same point. The register ring accepts writes at any time into a staging copy. A commit moves the staging copy into a holding bank, which stays frozen until the core has copied it and its acknowledge has returned, and a commit made meanwhile waits and is transferred afterwards. The crossing is a four-phase handshake on a pending level and an acknowledge level, each through a two-flop synchronizer, and the holding bank is sampled by the core only while the pending level is high and therefore stable. A third level, open from a commit until the core has taken it, crosses through a synchronizer of its own, and a tile start goes on without a copy only while it is low.
 
 Reset of one domain alone:
 
-- A core reset empties the pipeline and the memories' valid state. After release the core asks the ring domain for one copy of the holding bank, whatever the pending level, and raises its ready outputs once that copy has landed. Without this request a core reset while nothing is pending would hang the block, since the copy waits for a tile start and the tile start waits for a candidate beat that is refused.
-- A ring reset clears the staging and holding registers, the pending level and the waiting bit. Its state is synchronized into the core, which takes no copy while it lasts, so the core goes on coding with its last configuration.
+- A core reset empties the pipeline and the memories' valid state. After release the core asks the ring domain for one copy of the holding bank, whatever the pending level, and raises its ready outputs once that copy has landed. That copy takes a pending commit, and a commit that waits behind it goes to the first tile start. Without this request a core reset while nothing is pending would hang the block, since the copy waits for a tile start and the tile start waits for a candidate beat that is refused.
+- A ring reset clears the staging and holding registers and the pending, waiting and open levels. Its state is synchronized into the core, which takes no copy while it lasts, so the core goes on coding with its last configuration.
 
 Units
 -----
@@ -150,7 +150,7 @@ Clock         Port          Period                            Domain
 ``ring_clk``  ``ring_clk``  10 ns                             ring node and configuration registers
 ============  ============  ================================  =====================================
 
-Uncertainty is 27 ps for setup and 8 ps for hold in both modes. The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester and ``scan_en`` is 1. Scan has 16 chains whose lengths are equal within one flop, a lockup latch wherever a chain changes clock, and no chain ends on a synchronizer's first stage.
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester and ``scan_en`` is 1. The shift constraints hold it at the scan flops' SE pins rather than at the port, so that the clock gates' SE pins stay free and every register behind a gate is clocked. Scan has 16 chains whose lengths are equal within one flop, a lockup latch wherever a chain changes clock, and no chain ends on a synchronizer's first stage.
 
 The chains are stitched by location after a rough placement, core-clock registers first, along horizontal stripes in alternating direction. Inside a stripe the registers of one clock gate are taken together. Arrivals differ most between gated branches of the tree, and every hop from one branch to another needs hold buffers, so this order keeps such hops to about one in ten (3,704 of 31,523 in run 6, against 22,426 of 30,741 in x order). Each core-clock chain then starts and ends on a register of the ungated clock, the nearest one to the end that the order gave. The scan ports make a chain's first and last registers port registers, whose clock must arrive within 5% of the period of the port registers' mean, and a gated branch can arrive later than that (run 17's chain 5 began on a cost-table entry 50.7 ps late). A chain with no ungated register of its own takes the nearest one from inside another chain in exchange for its end register, so the lengths stay as cut.
 
@@ -184,11 +184,11 @@ Rails run on M1 and M2, straps on M5 and M6, and the M7 straps are the block's s
 Clock tree and routing
 ----------------------
 
-Each tree is built after placement with BUFx4 to BUFx12 buffers, clusters of at most 20 sinks within 30 um, and M5 wire estimates. The SRAM clock pins sit behind their access gates, so they hang on the gated tree like any gated register. ``scan_en`` is buffered as a tree before the clock tree, because its port is held constant in functional mode and repair would skip it. The constraints are read again once the tree exists, so that the port budgets count from the registers' mean clock arrival. Setup is repaired before the tree and after it, and hold after it, with a 10 ps margin over the uncertainty for the change from estimated to extracted wires. Every legalization, in placement, the tree stage and the ECO, keeps one free site on each side of every cell. Without it the tree's buffers and the hold buffers packed some 10 um bins to 98%, and the detailed route stalled. After the tree a cell may move up to 100 um across and 50 um up or down, since the register arrays of the window's write queues and the replay stores stand near 79% in 10 um bins, where the padding leaves no free site nearby.
+Each tree is built after placement with BUFx4 to BUFx12 buffers, clusters of at most 20 sinks within 30 um, and M5 wire estimates. The SRAM clock pins sit behind their access gates, so they hang on the gated tree like any gated register. ``scan_en`` is buffered as a tree before the clock tree, because its port is held constant in functional mode and repair would skip it. The constraints are read again once the tree exists, so that the port budgets count from the registers' mean clock arrival. Setup is repaired before the tree and after it, and hold after it in both modes, with a 3 ps margin over the uncertainty. Every legalization from placement on keeps one free site on each side of every cell. Without it the tree's buffers and the hold buffers packed some 10 um bins to 98%, and the detailed route stalled. After the tree a cell may move up to 100 um across and 50 um up or down, since the register arrays of the window's write queues and the replay stores stand near 79% in 10 um bins, where the padding leaves no free site nearby.
 
-The ECO brings the port registers toward the mean arrival of the clock, since sign-off allows them 5% of the period from it. A port register more than 30 ps early gets a clock buffer of its own, and one more than 30 ps late is moved from its leaf buffer's output to that buffer's input.
+The last repair stage brings the port registers toward the mean arrival of the clock, since sign-off allows them 5% of the period from it. A port register more than 30 ps early gets a clock buffer of its own, and one more than 30 ps late is moved one tree level up, from its leaf buffer's output to that buffer's input.
 
-Signals route on M2 to M7 and clock nets on M4 to M7. The global router's capacity is reduced by 25% on every layer, and its rip-up is bounded at ten iterations. Setup is repaired on global-route wires, and hold waits for the ECO. The detailed route stops after iteration 24 if it has not converged. The ECO stage (``make eco``) times the routed database on extracted wires, repairs setup and then hold (5 ps margin), moves only the new and resized cells, and routes again every net whose pins changed or moved. It has not yet run on the whole design, so the final stage still reads the routed database.
+Signals route on M2 to M7 and clock nets on M4 to M7. The global router's capacity is reduced by 25% on every layer, and its rip-up is bounded at ten iterations. Setup is repaired on global-route wires, and hold is next repaired in the last repair stage. The detailed route stops after iteration 8 if it has not converged. The last repair stage (``make eco-final``) reads the routed database and times it on extracted wires. In ``func`` it moves the port registers' clocks and repairs slew, setup and hold with a 10 ps hold margin, and in ``shift`` it repairs hold with a 20 ps margin. Only the new and resized cells move. The margins allow for the change of the wires in the route that follows, and shift takes the wider one because its hold buffers go on scan inputs only, which no functional path uses. The stage then takes every signal wire off and routes the whole design again on the global routes that the database keeps, for up to 24 iterations, stopping once no violation is left. The final stage (fill, GDS, netlist and SPEF) reads that stage's database.
 
 Clock tree budgets
 ------------------
