@@ -18,7 +18,7 @@ export NUM_CORES
 export RTL_FILES
 
 .PRECIOUS: $(BUILD)/%/inputs.sha
-.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad check-shift-timing check-shift-timing-bad FORCE
 all: place
 
 # Input hashes: a stage reruns when the content of its inputs changes. The
@@ -104,14 +104,18 @@ $(BUILD)/eco_final/eco_final.odb: $(BUILD)/route/route.odb $(BUILD)/eco_final/in
 	  ECO_FINAL_STEP=$$step $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/eco_final/$$step.log | grep -E "^eco_final:|^(wns|tns|worst)|DRT-0199|ERROR" || exit 1; \
 	done
 
-# Fill, final database, netlist, DEF and SPEF, then the GDS
-final: $(BUILD)/final/final.gds
+# Fill, final database, netlist, DEF and SPEF, then the GDS and the shift
+# timing of the final database
+final: $(BUILD)/final/final.gds $(BUILD)/final/shift_timing.rpt
 $(BUILD)/final/final.odb: $(BUILD)/eco_final/eco_final.odb $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E "^final:|^(wns|tns|worst)|ERROR"
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=denim_sci \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="fakeram_.*" \
 	  -rd def_file=$(BUILD)/final/final.def -rd out=$@ 2>&1 | tee $(BUILD)/final/gds.log | grep "^gds:"
+
+$(BUILD)/final/shift_timing.rpt: $(BUILD)/final/final.odb flow/shift_timing.tcl constraints/shift.sdc
+	SHIFT_STAGE=final SHIFT_REPORT=$@ $(OPENROAD) flow/shift_timing.tcl 2>&1 | tee $(BUILD)/final/shift_timing.log | grep "^shift_timing:"
 
 # Hand-off views: GDS, LEF, netlist, SPEF, an SDC per mode and a Liberty
 # model per corner, each in an OpenROAD session of its own. The target reads
@@ -150,6 +154,26 @@ ci-flow-checks: $(BUILD)/gplace/gplace.odb
 	CHECK_DESIGN=$(BUILD)/gplace/gplace.odb CHECK_REPORT=$(BUILD)/floorplan/floorplan.rpt \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/gplace/check_floorplan.log | grep "^check_floorplan:"
 
+# Shift timing of a stage: every scan flop, behind a clock gate or not, and
+# every lockup latch's hop timed for hold with the committed shift SDC
+SHIFT_STAGE ?= gplace
+check-shift-timing:
+	SHIFT_STAGE=$(SHIFT_STAGE) SHIFT_REPORT=$(BUILD)/$(SHIFT_STAGE)/shift_timing.rpt \
+	  $(OPENROAD) flow/shift_timing.tcl 2>&1 | tee $(BUILD)/$(SHIFT_STAGE)/shift_timing.log | grep "^shift_timing:"
+
+# The same check must fail on a shift SDC that holds scan_en at the port
+SHIFT_BAD := $(BUILD)/shift_bad
+check-shift-timing-bad:
+	@mkdir -p $(SHIFT_BAD)
+	sed -f tests/cases/bad_shift/port_case.sed constraints/shift.sdc > $(SHIFT_BAD)/shift.sdc
+	@grep -q "^set_case_analysis 1 \[get_ports scan_en\]$$" $(SHIFT_BAD)/shift.sdc || { echo "check-shift-timing-bad: the edit found no case line"; exit 1; }
+	@! SHIFT_STAGE=$(SHIFT_STAGE) SHIFT_SDC=$(SHIFT_BAD)/shift.sdc SHIFT_REPORT=$(SHIFT_BAD)/shift_timing.rpt \
+	  $(OPENROAD) flow/shift_timing.tcl 2>&1 | grep "^shift_timing:" | tee $(SHIFT_BAD)/shift_timing.log
+	@for fault in "scan flops untimed in shift" "the hop .* is untimed"; do \
+	  grep -q "FAIL $$fault" $(SHIFT_BAD)/shift_timing.log || { echo "check-shift-timing-bad: missed '$$fault'"; exit 1; }; \
+	done
+	@echo "check-shift-timing-bad: the check failed on the port case"
+
 # The floorplan and scan targets on the placed design, as it stands
 FLOORPLAN_DESIGN ?= $(BUILD)/place/place.odb
 check-floorplan:
@@ -169,7 +193,7 @@ check-floorplan-bad:
 
 # Bench, model and pictures
 BENCH_BUILD := $(BUILD)/bench
-BENCH_RUNS := workload partial idle mixed tiles window identity reset_core reset_ring backpressure ties wake
+BENCH_RUNS := workload partial idle mixed tiles window identity reset_core reset_ring backpressure ties wake commit_reset_core commit_power_up commit_release
 .PHONY: bench model picture layout-picture floorplan-picture ci gplace ci-flow-checks
 bench:
 	@mkdir -p $(BENCH_BUILD)
@@ -215,7 +239,7 @@ floorplan-picture: $(FLOORPLAN_DEF)
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: signoff signoff-command signoff-own
-signoff: $(BUILD)/final/final.gds
+signoff: $(BUILD)/final/final.gds $(BUILD)/final/shift_timing.rpt
 	$(MAKE) --no-print-directory -j2 signoff-command signoff-own
 
 signoff-command: $(BUILD)/final/final.gds

@@ -44,6 +44,8 @@ step model python3 -m unittest model/test_model.py
 step flow make --no-print-directory gplace BUILD="$build/denim_sci" NUM_CORES="$cores"
 step flow-checks make --no-print-directory ci-flow-checks BUILD="$build/denim_sci" NUM_CORES="$cores"
 step floorplan-bad make --no-print-directory check-floorplan-bad BUILD="$build/denim_sci"
+step shift-timing make --no-print-directory check-shift-timing BUILD="$build/denim_sci"
+step shift-timing-bad make --no-print-directory check-shift-timing-bad BUILD="$build/denim_sci"
 step early signoff_verdict "$build/signoff_early.log" run signoff/denim_sci.toml --early "$build/denim_sci/gplace/gplace.odb" --out "$build/signoff-early"
 step turnaround make --no-print-directory check-turnaround BUILD="$build/denim_sci"
 step turnaround-bad make --no-print-directory check-turnaround-bad BUILD="$build/denim_sci"
