@@ -169,7 +169,7 @@ check-shift-timing-bad:
 	@grep -q "^set_case_analysis 1 \[get_ports scan_en\]$$" $(SHIFT_BAD)/shift.sdc || { echo "check-shift-timing-bad: the edit found no case line"; exit 1; }
 	@! SHIFT_STAGE=$(SHIFT_STAGE) SHIFT_SDC=$(SHIFT_BAD)/shift.sdc SHIFT_REPORT=$(SHIFT_BAD)/shift_timing.rpt \
 	  $(OPENROAD) flow/shift_timing.tcl 2>&1 | grep "^shift_timing:" | tee $(SHIFT_BAD)/shift_timing.log
-	@for fault in "scan flops untimed in shift" "the hop .* is untimed"; do \
+	@for fault in "[0-9]* scan flops untimed in shift" "the hop .* is untimed"; do \
 	  grep -q "FAIL $$fault" $(SHIFT_BAD)/shift_timing.log || { echo "check-shift-timing-bad: missed '$$fault'"; exit 1; }; \
 	done
 	@echo "check-shift-timing-bad: the check failed on the port case"
@@ -193,7 +193,7 @@ check-floorplan-bad:
 
 # Bench, model and pictures
 BENCH_BUILD := $(BUILD)/bench
-BENCH_RUNS := workload partial idle mixed tiles window identity reset_core reset_ring backpressure ties wake commit_reset_core commit_power_up commit_release
+BENCH_RUNS := workload partial idle mixed tiles window identity reset_core reset_ring backpressure ties wake
 .PHONY: bench model picture layout-picture floorplan-picture ci gplace ci-flow-checks
 bench:
 	@mkdir -p $(BENCH_BUILD)

@@ -69,10 +69,7 @@
       "+test=reset_ring",
       "+test=backpressure",
       "+test=ties",
-      "+test=wake",
-      "+test=commit_reset_core",
-      "+test=commit_power_up",
-      "+test=commit_release"
+      "+test=wake"
     ]
   },
   "spec": "doc/plan.rst",

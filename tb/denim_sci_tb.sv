@@ -131,9 +131,6 @@ module denim_sci_tb;
   bit opt_ring_reset = 1'b0;
   bit opt_ring_random = 1'b0;
   bit opt_wake = 1'b0;
-  bit opt_commit_reset = 1'b0;
-  bit opt_commit_power = 1'b0;
-  bit opt_commit_release = 1'b0;
   int gap_cand = 0;
   int gap_src = 0;
   int gap_ref = 0;
@@ -1339,20 +1336,21 @@ module denim_sci_tb;
            && (!opt_core_reset || core_reset_done);
   endfunction
 
-  task automatic run_case();
+  task automatic code_case();
     bit any_reset;
     logic [7:0] value;
-    int rate;
+    int errors_before;
 
+    errors_before = error_count;
     load_case(case_name);
-    if (error_count > 0) begin
+    if (error_count > errors_before) begin
       finish_run();
       return;
     end
     out_total[DEC] = n_dec;
     out_total[REC] = n_rec;
     out_total[LVL] = n_lvl;
-    cycle_limit = 200000 + 40 * longint'(n_lvl);
+    cycle_limit = cycle + 200000 + 40 * longint'(n_lvl);
 
     apply_resets();
     run_active = 1'b1;
@@ -1390,7 +1388,12 @@ module denim_sci_tb;
       ring_expect(8'h0B, n_dec % 256);
       ring_expect(8'h0A, invalid_vectors % 256);
     end
+  endtask
 
+  task automatic run_case();
+    int rate;
+
+    code_case();
     if (opt_figure && rec_last_cycle > rec_first_cycle) begin
       rate = int'((64'd8000 * longint'(n_rec)) / (rec_last_cycle - rec_first_cycle));
       $display("FIGURE samples_per_kcycle %0d", rate);
@@ -1809,80 +1812,133 @@ module denim_sci_tb;
       fail($sformatf("tile %0d's first candidate beat went in less than 40 ns after its commit", tile));
   endtask
 
-  task automatic run_commit();
-    logic [7:0] value;
-    real offset_ns;
+  task automatic load_commit_case();
+    int errors_before;
 
-    load_case(case_name);
+    errors_before = error_count;
+    load_case("commit");
     if (n_tiles != 2 || config_mem[0] == config_mem[1])
-      fail($sformatf("case %s must hold two tiles under different configurations", case_name));
-    if (error_count > 0) begin
+      fail("case commit must hold two tiles under different configurations");
+    if (error_count > errors_before) begin
       finish_run();
       return;
     end
     out_total[DEC] = n_dec;
     out_total[REC] = n_rec;
     out_total[LVL] = n_lvl;
-    cycle_limit = 200000 + 40 * longint'(COMMIT_STEPS) * longint'(n_lvl);
+  endtask
 
-    // Tile 1 is the first tile after the power-up
-    if (opt_commit_power) begin
-      power_up_core_held();
-      run_active = 1'b1;
-      rewind_tile(1);
-      commit_in_reset(1);
-      first_beat_taken(1);
-      receive_tile(1, "after the power-up");
-    end else begin
-
-      // Tile 0 under its own commit, taken before the core reset
-      apply_resets();
-      run_active = 1'b1;
-      rewind_tile(0);
-      wait_block_ready();
-      program_tile(0);
-      gate_open[0] = 1'b1;
-      wait_commit_taken(0);
-      receive_tile(0, "before the core reset");
-      ring_expect(8'h09, 8'h00);
-
-      if (opt_commit_reset) begin
-        assert_core_reset();
-        rewind_tile(1);
-        commit_in_reset(1);
-        first_beat_taken(1);
-        receive_tile(1, "after the core reset");
-      end else begin
-        for (int step = 0; step < COMMIT_STEPS; step++) begin
-
-          // Code tile 0 again, so that the holding bank holds its configuration at the reset
-          if (step > 0) begin
-            assert_core_reset();
-            rewind_tile(0);
-            repeat (RESET_SETTLE_CYCLES) core_step();
-            release_core_reset();
-            inputs_hold = 1'b0;
-            wait_block_ready();
-            program_tile(0);
-            gate_open[0] = 1'b1;
-            receive_tile(0, "after a core reset");
-          end
-          offset_ns = 1.0 + 9.9 * step;
-          note($sformatf("commit aimed at %0.1f ns after the core reset release", offset_ns));
-          commit_after_release(1, offset_ns);
-          first_beat_taken(1);
-          receive_tile(1, $sformatf("with the commit %0.1f ns after the release", commit_ns[1] - release_ns));
-        end
-      end
+  // Clear the stream and reset-check state before the next case is loaded into the same run
+  function automatic void restart_streams(string label);
+    inputs_hold = 1'b1;
+    for (int stream = 0; stream < 3; stream++) begin
+      out_next[stream] = 0;
+      out_waiting[stream] = 1'b0;
+      prefix_beats[stream] = 0;
     end
+    for (int tile = 0; tile < MAX_TILES; tile++) begin
+      gate_open[tile] = 1'b0;
+      commit_ns[tile] = 0.0;
+      tile_started[tile] = 1'b0;
+      ref_released[tile] = 1'b0;
+    end
+    cand_next = 0;
+    src_next = 0;
+    ref_next = 0;
+    cdf_next = 0;
+    cand_due = 0;
+    src_due = 0;
+    rec_first_cycle = -1;
+    restart_untiled = 1'b0;
+    ring_program_done = 1'b0;
+    core_reset_done = 1'b0;
+    core_ready_seen = 1'b0;
+    quiet_reported = 1'b0;
+    ring_quiet_reported = 1'b0;
+    drain_mode = 1'b0;
     run_active = 1'b0;
+    model_reset();
+    note($sformatf("%s, %0d errors so far", label, error_count));
+  endfunction
 
-    // Final register reads
+  task automatic read_registers();
+    logic [7:0] value;
     ring_expect(8'h09, 8'h00);
     ring_expect(8'h0F, 8'h5C);
     for (int address = 0; address <= 8'h08; address++)
       ring_read(address, value);
-    $display("FIGURE cycles %0d", cycle - start_cycle);
+  endtask
+
+  // Tile 1 is the first tile after a power-up with the ring released first
+  task automatic commit_at_power_up();
+    load_commit_case();
+    cycle_limit = cycle + 200000 + 40 * longint'(n_lvl);
+    power_up_core_held();
+    run_active = 1'b1;
+    rewind_tile(1);
+    commit_in_reset(1);
+    first_beat_taken(1);
+    receive_tile(1, "after the power-up");
+    run_active = 1'b0;
+    read_registers();
+  endtask
+
+  // Tile 0 under its own commit, then tile 1 committed during a core reset
+  task automatic commit_during_core_reset();
+    load_commit_case();
+    cycle_limit = cycle + 200000 + 40 * longint'(COMMIT_STEPS + 1) * longint'(n_lvl);
+    apply_resets();
+    run_active = 1'b1;
+    rewind_tile(0);
+    wait_block_ready();
+    program_tile(0);
+    gate_open[0] = 1'b1;
+    wait_commit_taken(0);
+    receive_tile(0, "before the core reset");
+    ring_expect(8'h09, 8'h00);
+
+    assert_core_reset();
+    rewind_tile(1);
+    commit_in_reset(1);
+    first_beat_taken(1);
+    receive_tile(1, "after the core reset");
+  endtask
+
+  // Code tile 0 again before each step, so that the holding bank holds its configuration at the reset
+  task automatic commit_after_core_release();
+    real offset_ns;
+    for (int step = 0; step < COMMIT_STEPS; step++) begin
+      assert_core_reset();
+      rewind_tile(0);
+      repeat (RESET_SETTLE_CYCLES) core_step();
+      release_core_reset();
+      inputs_hold = 1'b0;
+      wait_block_ready();
+      program_tile(0);
+      gate_open[0] = 1'b1;
+      receive_tile(0, "after a core reset");
+
+      offset_ns = 1.0 + 9.9 * step;
+      note($sformatf("commit aimed at %0.1f ns after the core reset release", offset_ns));
+      commit_after_release(1, offset_ns);
+      first_beat_taken(1);
+      receive_tile(1, $sformatf("with the commit %0.1f ns after the release", commit_ns[1] - release_ns));
+    end
+    run_active = 1'b0;
+    read_registers();
+  endtask
+
+  task automatic run_reset_core();
+    restart_streams("commit during the core's hold at power-up");
+    commit_at_power_up();
+
+    restart_streams($sformatf("core reset in mid-traffic, case %s", case_name));
+    code_case();
+
+    restart_streams("commit during a core reset and after its release");
+    commit_during_core_reset();
+    commit_after_core_release();
+    $display("FIGURE cycles %0d", cycle);
     finish_run();
   endtask
 
@@ -2026,18 +2082,6 @@ module denim_sci_tb;
         case_name = "tiles";
         opt_ring_reset = 1'b1;
       end
-      "commit_reset_core": begin
-        case_name = "commit";
-        opt_commit_reset = 1'b1;
-      end
-      "commit_power_up": begin
-        case_name = "commit";
-        opt_commit_power = 1'b1;
-      end
-      "commit_release": begin
-        case_name = "commit";
-        opt_commit_release = 1'b1;
-      end
       "backpressure": begin
         case_name = "workload";
         opt_random_ready = 1'b1;
@@ -2106,8 +2150,8 @@ module denim_sci_tb;
           run_idle();
         else if (opt_wake)
           run_wake();
-        else if (opt_commit_reset || opt_commit_power || opt_commit_release)
-          run_commit();
+        else if (opt_core_reset)
+          run_reset_core();
         else
           run_case();
       end
