@@ -354,3 +354,13 @@ Table of runs
      - not run
      - 144,965 placed (run 21's placement)
      - 24,191 placed
+   * - `run24 <run24_full.rst>`_
+     - c22224f (``make eco-final`` on a clean clone, new machine)
+     - last repair on the main route's database; its route and the sign-off not run
+     - -140.1 (global route), -209.4 (main route's extraction), -69.8 (after the last repair, estimates)
+     - -1.85 (global route), -10.63 (main route's extraction), -1.25 (last repair)
+     - 6,964 hold buffers at the tree, 3,174 in shift; -91.9 at global route, -101.8 on the main route, +8.6 after 7,142 more
+     - 219 (global route)
+     - 1,209 (main route, iteration 8)
+     - 145,220 placed
+     - 24,213 placed
