@@ -214,10 +214,11 @@ set eco_hold_margin 5
 set eco_hold_buffer_percent 10
 # The last repair's hold margin covers the change of the wires when the
 # design is routed again on the same global routes. Run 22 lost up to 16 ps
-# of hold there. Shift hold buffers go on scan inputs only, which no
-# functional path uses, so shift takes a wider margin.
+# of hold there. Shift keeps the same margin: at 20 ps, 26,686 scan hops of
+# run 24's main route fell under it, and the repair stopped at its buffer
+# limit (RSZ-0060) after 18,152 buffers.
 set eco_final_hold_margin 10
-set eco_final_shift_hold_margin 20
+set eco_final_shift_hold_margin 10
 
 # Port registers that the tree clocks more than port_clock_window ps ahead
 # of the mean arrival get a buffer on their clock, in ps. Sign-off allows

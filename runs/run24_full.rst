@@ -1,7 +1,7 @@
 Run 24: the mended registers through the committed flow
 =======================================================
 
-Run 24 is ``make eco-final NUM_CORES=14`` on a clean clone of commit c22224f with an empty build folder, on a replaced machine with no earlier results. Commit c22224f carries three changes since run 22: the registers' mend for a commit made during a core reset (commit 65fdbe9), the shift constraints that hold ``scan_en`` at the scan flops' SE pins rather than at the port (commit 76e9366), and the flow in which the last repair stage reads the main route's database, with the ECO and ECO route stages out of the build (commit c22224f). The flow through global route is run 21's, apart from the one register change in the netlist.
+Run 24 is ``make eco-final NUM_CORES=14``, which stopped in the last repair, on a clean clone of commit c22224f with an empty build folder, on a replaced machine with no earlier results. Commit c22224f carries three changes since run 22: the registers' mend for a commit made during a core reset (commit 65fdbe9), the shift constraints that hold ``scan_en`` at the scan flops' SE pins rather than at the port (commit 76e9366), and the flow in which the last repair stage reads the main route's database, with the ECO and ECO route stages out of the build (commit c22224f). The flow through global route is run 21's, apart from the one register change in the netlist.
 
 Synthesis to global route
 -------------------------
@@ -45,6 +45,14 @@ The last repair read setup at -209.4 ps and hold at -101.8 ps on the route's ext
     worst slack min 8.6
     eco_final: func, 14014 nets to route again
 
+The incremental global route of those nets took 30 minutes. The shift step then read shift hold at -60.7 ps and found 26,686 endpoints under its 20 ps margin, nearly every scan hop, since two neighbouring flops joined QN to SI have less than 20 ps of hold slack of their own. It inserted 18,152 buffers, up to the repair's limit of 10% of the cells, and stopped with -46.5 ps left, which ended the run::
+
+    [INFO RSZ-0046] Found 26686 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 18152 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Commit c22224f had given shift a wider margin than ``func`` (20 ps against 10 ps) because run 22's route had cost up to 16 ps of hold and shift hold buffers go on scan inputs alone. The shift margin is back at 10 ps, as in run 22, whose shift step needed 445 buffers there.
+
 Diagnosis
 ---------
 
@@ -59,4 +67,4 @@ The main route then ended 26 times further from clean, and its extraction read t
 Not run or not checked
 ----------------------
 
-The whole sign-off was not run on this layout. The last repair's route had not finished when this record was written, so there is no final database, no sign-off figure and no shift timing of a final database from this run, and the figures of ``signoff/pending`` remain run 22's. The shift timing check (``flow/shift_timing.tcl``) ran on this run's scan database: with the committed shift constraints it timed 31,527 of 31,527 scan flops (29,747 of them behind the 1,143 clock gates) and both hops of the lockup latch, and with the case on the ``scan_en`` port it timed 1,732 and neither hop.
+The whole sign-off was not run on this layout. The run stopped in the last repair's shift step, so there is no final database, no sign-off figure and no shift timing of a final database from this run, and the figures of ``signoff/pending`` remain run 22's. The shift timing check (``flow/shift_timing.tcl``) ran on this run's scan database: with the committed shift constraints it timed 31,527 of 31,527 scan flops (29,747 of them behind the 1,143 clock gates) and both hops of the lockup latch, and with the case on the ``scan_en`` port it timed 1,732 and neither hop.
