@@ -3,7 +3,7 @@ Integration notes
 
 Denim-SCI is one flat ASAP7 block, ``denim_sci``, with nine SRAM macros and one path per encoder core. It runs at 1.125 GHz on ``clk`` and at 100 MHz on ``ring_clk``. This page tells you how to place it in the SoC top, supply it, clock and reset it, and drive its scan chains, and what its hand-off views and figures are. The ports, field layouts and registers are in the interface page, the function and the floorplan in the specification.
 
-Every figure below comes from run 21, the release run of version 1.0, which took the RTL of commit 0002439 through the flow of commit 5e22c3d to a routed, filled and merged GDS from a clean clone, and ran the whole sign-off on it. The SRAM macros have typical views only, so every figure that rests on their timing or power is an estimate.
+Every layout, timing and power figure below comes from run 21, the release run of version 1.0, which took the RTL of commit 0002439 through the flow of commit 5e22c3d to a routed, filled and merged GDS from a clean clone, and ran the whole sign-off on it. The SRAM macros have typical views only, so every figure that rests on their timing or power is an estimate.
 
 Outline and pins
 ----------------
