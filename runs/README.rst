@@ -356,7 +356,7 @@ Table of runs
      - 24,191 placed
    * - `run24 <run24_full.rst>`_
      - c22224f (``make eco-final`` on a clean clone, new machine)
-     - last repair on the main route's database: func step done, shift step stopped at the buffer limit (RSZ-0060, 18,152 buffers against a 20 ps margin); no last route, no sign-off
+     - last repair on the main route's database: func step done, shift step stopped at the buffer limit (RSZ-0060, 18,152 buffers against a 20 ps margin), then met at 10 ps with 2,380 buffers by hand; no last route, no sign-off
      - -140.1 (global route), -209.4 (main route's extraction), -69.8 (after the last repair, estimates)
      - -1.85 (global route), -10.63 (main route's extraction), -1.25 (last repair)
      - 6,964 hold buffers at the tree, 3,174 in shift; -91.9 at global route, -101.8 on the main route, +8.6 after 7,142 more

@@ -51,7 +51,13 @@ The incremental global route of those nets took 30 minutes. The shift step then 
     [INFO RSZ-0032] Inserted 18152 hold buffers.
     [ERROR RSZ-0060] Max buffer count reached.
 
-Commit c22224f had given shift a wider margin than ``func`` (20 ps against 10 ps) because run 22's route had cost up to 16 ps of hold and shift hold buffers go on scan inputs alone. The shift margin is back at 10 ps, as in run 22, whose shift step needed 445 buffers there.
+Commit c22224f had given shift a wider margin than ``func`` (20 ps against 10 ps) because run 22's route had cost up to 16 ps of hold and shift hold buffers go on scan inputs alone. The shift margin is back at 10 ps, as in run 22, whose shift step needed 445 buffers there. The shift step of commit 404dfbf was then run by hand on this run's repaired functional database, in a session of its own on 14 threads: it found 1,824 endpoints under 10 ps, inserted 2,380 buffers, met shift hold at +10.0 ps on estimates and wrote its database in 8 minutes, with 4,533 nets to route again::
+
+    [INFO RSZ-0046] Found 1824 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2380 hold buffers.
+    worst slack min 10.0
+
+The last route was not started, since it would have run past the session's end.
 
 Diagnosis
 ---------
@@ -67,4 +73,4 @@ The main route then ended 26 times further from clean, and its extraction read t
 Not run or not checked
 ----------------------
 
-The whole sign-off was not run on this layout. The run stopped in the last repair's shift step, so there is no final database, no sign-off figure and no shift timing of a final database from this run, and the figures of ``signoff/pending`` remain run 22's. The shift timing check (``flow/shift_timing.tcl``) ran on this run's scan database: with the committed shift constraints it timed 31,527 of 31,527 scan flops (29,747 of them behind the 1,143 clock gates) and both hops of the lockup latch, and with the case on the ``scan_en`` port it timed 1,732 and neither hop.
+The whole sign-off was not run on this layout. The run stopped before the last repair's route, so there is no final database, no sign-off figure and no shift timing of a final database from this run, and the figures of ``signoff/pending`` remain run 22's. The shift timing check (``flow/shift_timing.tcl``) ran on this run's scan database: with the committed shift constraints it timed 31,527 of 31,527 scan flops (29,747 of them behind the 1,143 clock gates) and both hops of the lockup latch, and with the case on the ``scan_en`` port it timed 1,732 and neither hop.
