@@ -234,4 +234,4 @@ Throughput
 
 With every ready high and every input offered as soon as the previous beat is accepted, the block emits two reconstructed samples a cycle within a tile, 2.25 Gsample/s at 1.125 GHz, in 4x4 and 8x8 cells alike. The fetch has to keep at most two tile columns ahead of the cell's area for this. Each tile start costs about 250 cycles, in which the pipeline drains, the cost table is converted and the new tile's first area is fetched, so a tile of ``N`` cells takes about ``96 N + 250`` cycles. A tile start that finds a commit open adds up to the ring handshake round trip.
 
-The first area of cell row ``R`` holds the reconstruction of cells (``R-1``, 0) to (``R-1``, 4). A cell row change therefore costs no cycles when the round trip from a cell's last ``rec_`` beat to the fetch of its column for the next cell row fits in (``TILE_CELLS`` - 6) cell times of 96 cycles. Otherwise the change costs about the difference, and the rate falls below two samples a cycle. In tiles 4 and 5 cells wide the first area needs the previous row's last cell, so every row change costs cycles. For example, with a fetch that sends a column once the cell above it has left ``rec_`` and a memory round trip of 100 ns, a tile 4 cells wide gives 1,320 samples per 1,000 cycles and one 8 cells wide 2,000. With 300 ns, 8 cells wide gives 1,700 and 10 cells wide 2,000.
+The first area of cell row ``R`` holds the reconstruction of cells (``R-1``, 0) to (``R-1``, 4), or to the row's last cell in a narrower tile. A cell row change therefore costs no cycles when the round trip from a cell's last ``rec_`` beat to the fetch of its column for the next cell row fits in (``TILE_CELLS`` - 6) cell times of 96 cycles. Otherwise the change costs about the difference, and the rate falls below two samples a cycle. In tiles 4 and 5 cells wide the first area needs the previous row's last cell, so every row change costs about the round trip plus one cell time. For example, with a fetch that sends a column once the cell above it has left ``rec_`` and a memory round trip of 100 ns, a tile 4 cells wide gives 1,320 samples per 1,000 cycles and one 8 cells wide 2,000. With 300 ns, 8 cells wide gives 1,700 and 10 cells wide 2,000.
