@@ -1,19 +1,26 @@
 # Last repair on the routed design
 #
 # The repair reads the main route's extracted wires, and the stage then
-# routes the whole design again on the global routes that the database
-# keeps, so that the wires, and the clock arrivals with them, stay close to
-# what the repair saw. ECO_FINAL_STEP=func repairs slew, setup and hold in
-# func, ECO_FINAL_STEP=shift hold in shift, and ECO_FINAL_STEP=route routes,
-# each in a session of its own.
+# routes the nets that the repair changed and keeps every other wire, so
+# that the wires, and the clock arrivals with them, stay what the repair saw.
+# Each step runs in a session of its own: ECO_FINAL_STEP=extract_func
+# extracts the main route's database, func repairs slew, setup and hold in
+# func on that extraction, extract_shift extracts the repaired database,
+# shift repairs hold in shift on it, and route routes.
+#
+# Extraction runs in a session of its own because it rewrites the wires that
+# it reads (it drops the router's patches): a database written after it gave
+# the kept-wire route 3.85 million violations in the first third of its
+# first iteration, where the main route's database as routed gave 333.
 
 source flow/config.tcl
 source flow/setup.tcl
 set out_dir [stage_dir eco_final]
 
-set step $::env(ECO_FINAL_STEP)
-if {$step in {func shift}} {
-  if {$step eq "func"} {
+# Read the database that a step of the given mode works on
+proc read_mode_db {mode} {
+  global out_dir num_cores rc_tcl slvt_lef
+  if {$mode eq "func"} {
     load_stage route
   } else {
     read_platform
@@ -24,6 +31,18 @@ if {$step in {func shift}} {
     set_thread_count $num_cores
     source $rc_tcl
   }
+}
+
+set step $::env(ECO_FINAL_STEP)
+if {$step in {extract_func extract_shift}} {
+  set mode [string range $step 8 end]
+  read_mode_db $mode
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/extracted_$mode.spef
+  puts "eco_final: $step, wrote $out_dir/extracted_$mode.spef"
+} elseif {$step in {func shift}} {
+  read_mode_db $step
   set block [ord::get_db_block]
   set ::clock_tree_built 1
 
@@ -33,11 +52,8 @@ if {$step in {func shift}} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-  # Time the routed wires in each corner. Extraction alone annotates no wire
-  # to either timing corner, so the SPEF is read back for each.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/extracted_$step.spef
+  # Time the routed wires in each corner from the extraction step's SPEF,
+  # read for each corner
   read_spef -corner slow $out_dir/extracted_$step.spef
   read_spef -corner fast $out_dir/extracted_$step.spef
   report_wns -digits 1
@@ -131,29 +147,68 @@ if {$step in {func shift}} {
   global_connect
   write_db $out_dir/repaired_$step.odb
   puts "eco_final: $step, wrote $out_dir/repaired_$step.odb"
-} else {
+} elseif {$step eq "route"} {
   read_platform
   read_db $out_dir/repaired_shift.odb
   set_thread_count $num_cores
+  set block [ord::get_db_block]
 
-  # Take every signal wire off and route on the global routes kept in the
-  # database. A detailed route that kept the untouched wires stopped with
-  # DRT-1231 on an untouched pin in run 21's database, and an earlier try
-  # reported 9.0 million violations and broke 395 untouched nets.
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
+  # Route the nets that the repair steps changed and keep every other wire.
+  # The repair steps took the wires off those nets and routed them globally.
+  # A route that stops on a pin with no access point (DRT-1231) or on a kept
+  # wire that it cannot connect names the pin or net; the wrapper
+  # (flow/eco_final_route.sh) lists it in route_strip.txt and starts again,
+  # and this step then takes that net's wires off as well.
+  set stripped 0
+  set strip_file $out_dir/route_strip.txt
+  if {[file exists $strip_file]} {
+    set f [open $strip_file]
+    set names [split [string trim [read $f]] "\n"]
+    close $f
+    foreach name $names {
+      if {$name eq ""} continue
+      set net NULL
+      if {[regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+        foreach candidate [list $inst_name [string map {\\ ""} $inst_name]] {
+          set inst [$block findInst $candidate]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm $term_name]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
+            break
+          }
+        }
+      } else {
+        foreach candidate [list $name [string map {\\ ""} $name]] {
+          set net [$block findNet $candidate]
+          if {$net ne "NULL"} break
+        }
+      }
+      if {$net eq "NULL"} {
+        error "eco_final: no net found for $name in $strip_file"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
     }
   }
-  puts "eco_final: took the wires off $removed nets"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco_final: took the wires off $stripped more nets, $unrouted nets to route"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $out_dir/route_drc.rpt \
     -drc_report_iter_step 1 -verbose 1
   global_connect
   write_db $out_dir/eco_final.odb
   puts "eco_final: wrote $out_dir/eco_final.odb"
+} else {
+  error "eco_final: unknown step $step"
 }
