@@ -148,19 +148,31 @@ if {$step in {extract_func extract_shift}} {
   write_db $out_dir/repaired_$step.odb
   puts "eco_final: $step, wrote $out_dir/repaired_$step.odb"
 } elseif {$step eq "route"} {
+  # The wrapper (flow/eco_final_route.sh) names the database to route, the
+  # list of pins and nets whose wires come off, the last iteration and the
+  # database to write; by default the shift step's database is routed to
+  # the stage's result.
+  proc route_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      return $::env($name)
+    }
+    return $default
+  }
+  set route_db [route_setting ECO_FINAL_ROUTE_DB $out_dir/repaired_shift.odb]
+  set strip_file [route_setting ECO_FINAL_ROUTE_STRIP $out_dir/route_strip.txt]
+  set route_end_iteration [route_setting ECO_FINAL_ROUTE_END_ITER $eco_droute_end_iteration]
+  set route_out [route_setting ECO_FINAL_ROUTE_OUT $out_dir/eco_final.odb]
   read_platform
-  read_db $out_dir/repaired_shift.odb
+  read_db $route_db
   set_thread_count $num_cores
   set block [ord::get_db_block]
 
   # Route the nets that the repair steps changed and keep every other wire.
   # The repair steps took the wires off those nets and routed them globally.
   # A route that stops on a pin with no access point (DRT-1231) or on a kept
-  # wire that it cannot connect names the pin or net; the wrapper
-  # (flow/eco_final_route.sh) lists it in route_strip.txt and starts again,
-  # and this step then takes that net's wires off as well.
+  # wire that it cannot connect names the pin or net; the wrapper lists it
+  # and starts again, and this step then takes that net's wires off as well.
   set stripped 0
-  set strip_file $out_dir/route_strip.txt
   if {[file exists $strip_file]} {
     set f [open $strip_file]
     set names [split [string trim [read $f]] "\n"]
@@ -202,13 +214,13 @@ if {$step in {extract_func extract_shift}} {
       incr unrouted
     }
   }
-  puts "eco_final: took the wires off $stripped more nets, $unrouted nets to route"
+  puts "eco_final: routing [file tail $route_db] to iteration $route_end_iteration, took the wires off $stripped more nets, $unrouted nets to route"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $out_dir/route_drc.rpt \
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/route_drc.rpt \
     -drc_report_iter_step 1 -verbose 1
   global_connect
-  write_db $out_dir/eco_final.odb
-  puts "eco_final: wrote $out_dir/eco_final.odb"
+  write_db $route_out
+  puts "eco_final: wrote $route_out"
 } else {
   error "eco_final: unknown step $step"
 }
