@@ -3,8 +3,9 @@
 # A route that stops on a pin with no access point (DRT-1231) or on a kept
 # wire that it cannot connect ("checkConnectivity break") starts again with
 # the wires of each named pin's or net's net taken off as well. If it stopped
-# after its first iteration, the next attempt routes only up to the iteration
-# that stopped and saves that database as a checkpoint, and the attempt
+# after its second iteration, the next attempt routes only up to the
+# iteration before the one that stopped and saves that database as a
+# checkpoint, and the attempt
 # after it routes on from the checkpoint, so that a stop late in the route
 # does not cost the iterations before it. A stop that names nothing new
 # fails the step.
@@ -56,14 +57,15 @@ for attempt in $(seq 1 "$attempts"); do
     exit 1
   fi
   echo "$new" >> "$strip"
-  # The iteration that stopped, counted from 0
+  # The iteration that stopped, counted from 0. The router's last iteration
+  # (-droute_end_iter) is counted from 0 too and is routed.
   stopped=$(( $(grep -c "optimization iteration" "$log") - 1 ))
-  if [ "$stopped" -ge 1 ]; then
-    end=$stopped
+  if [ "$stopped" -ge 2 ]; then
+    end=$((stopped - 1))
   else
     end=""
   fi
-  echo "eco_final: route attempt $attempt stopped in iteration $stopped on $(echo "$new" | wc -l) pins or nets; their wires come off in the next attempt${end:+, which routes iterations 0 to $((end - 1)) and writes a checkpoint}"
+  echo "eco_final: route attempt $attempt stopped in iteration $stopped on $(echo "$new" | wc -l) pins or nets; their wires come off in the next attempt${end:+, which routes iterations 0 to $end and writes a checkpoint}"
 done
 echo "eco_final: route failed after $attempts attempts"
 exit 1
