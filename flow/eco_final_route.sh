@@ -3,12 +3,11 @@
 # A route that stops on a pin with no access point (DRT-1231) or on a kept
 # wire that it cannot connect ("checkConnectivity break") starts again with
 # the wires of each named pin's or net's net taken off as well. If it stopped
-# after its second iteration, the next attempt routes only up to the
+# in its third iteration or later, the next attempt routes only up to the
 # iteration before the one that stopped and saves that database as a
-# checkpoint, and the attempt
-# after it routes on from the checkpoint, so that a stop late in the route
-# does not cost the iterations before it. A stop that names nothing new
-# fails the step.
+# checkpoint, and the attempt after it routes on from the checkpoint, so
+# that a stop late in the route does not cost the iterations before it. A
+# stop that names nothing new fails the step.
 set -o pipefail
 out=$FLOW_BUILD/eco_final
 attempts=${ECO_FINAL_ROUTE_ATTEMPTS:-10}
