@@ -366,7 +366,7 @@ Table of runs
      - 24,213 placed
    * - `run25 <run25_groute.rst>`_
      - 97b5d8d, with trial settings and scripts outside the tree
-     - six trials on run 24's databases: clock nets on M5 to M7, a tree estimated on M6 with clock nets on M6 and M7, and the tree builder's long-wire repair, none kept; hold repair on run 24's global route, with and without the clock cells locked, taken into the flow (commits e3e39ef to ad7a00f) and withdrawn after run 26; a last route of the changed nets alone, stopped at 20% of its first iteration with no violation
+     - six trials on run 24's databases: clock nets on M5 to M7, a tree estimated on M6 with clock nets on M6 and M7, and the tree builder's long-wire repair, none kept; hold repair on run 24's global route, with and without the clock cells locked, taken into the flow (commits e3e39ef to ad7a00f) and withdrawn after run 26; a last route of the changed nets alone, stopped at 20% of its first iteration, before the router's first count of violations
      - -280.6 before the stage's repair, -95.6 after it (M5 to M7); -97.0 after the hold repair
      - -29.13 before repair, -1.32 after it (M5 to M7); -2.67 after the hold repair
      - 6,774 hold buffers at the tree (M6 and M7); -107.1 at global route (M5 to M7); -91.9 to -37.3 with 2,527 buffers (hold repair)

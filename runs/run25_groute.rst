@@ -61,7 +61,7 @@ Run 4 had found hold repair at global route too slow to keep, and the stage left
 Kept wires in the last route
 ----------------------------
 
-A sixth trial read run 24's shift-repaired database, in which the last repair had taken the wires off the 17,795 nets that it changed and kept every other wire, and ran the detailed route on those nets alone, on 12 threads, with a script that takes the wires off any net named in a ``DRT-1231`` stop and starts again. Run 21's database had stopped with ``DRT-1231`` at 20% of the first iteration. Here the first iteration passed 20% with no violation in 4.8 minutes, but at 30.6 GB beside run 26's global route, and it was stopped to keep the machine's memory, so whether such a route converges is not known. The trial script is not in the tree::
+A sixth trial read run 24's shift-repaired database, in which the last repair had taken the wires off the 17,795 nets that it changed and kept every other wire, and ran the detailed route on those nets alone, on 12 threads, with a script that takes the wires off any net named in a ``DRT-1231`` stop and starts again. Run 21's database had stopped with ``DRT-1231`` at 20% of the first iteration. Here the first iteration passed 20% with no violation in 4.8 minutes, but at 30.6 GB beside run 26's global route, and it was stopped to keep the machine's memory, so whether such a route converges is not known. The router counts violations only at the end of each batch of workers, and every route of this design showed none at 10% and 20% of its first iteration, so the count said nothing. Run 27 found that this database gives the route 3.85 million violations by 30%, since the repair had written it after extraction. The trial script is not in the tree::
 
         Completing 10% with 0 violations.
         elapsed time = 00:02:33, memory = 18651.49 (MB).
