@@ -42,7 +42,7 @@ STAGE_INPUTS_cts := flow/cts.tcl flow/clock_leaves.tcl flow/setup.tcl constraint
 STAGE_INPUTS_cts_shift := flow/cts_shift.tcl flow/setup.tcl constraints/shift.sdc
 STAGE_INPUTS_groute := flow/groute.tcl flow/setup.tcl constraints/func.sdc
 STAGE_INPUTS_route := flow/route.tcl flow/setup.tcl
-STAGE_INPUTS_eco_final := flow/eco_final.tcl flow/eco_final_route.sh flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
+STAGE_INPUTS_eco_final := flow/eco_final.tcl flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 STAGE_INPUTS_final := flow/final.tcl flow/gds.py flow/setup.tcl constraints/func.sdc
 SETTINGS_END_synth := Floorplan
 SETTINGS_END_floorplan := Power grid
@@ -95,15 +95,15 @@ route: $(BUILD)/route/route.odb
 $(BUILD)/route/route.odb: $(BUILD)/groute/groute.odb $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log | grep -E "^route:|DRT-0199|ERROR"
 
-# Timing repair on the routed database: slew, setup and hold in the
-# functional mode, then hold in shift, then a route of the changed nets that
-# keeps every other wire. ECO_FINAL_STEPS=route runs the route step alone on
-# the shift step's database.
+# Timing repair on the routed database: extraction, slew, setup and hold in
+# the functional mode, extraction again and hold in shift, then the whole
+# design routed again on the global routes that the database keeps.
+# ECO_FINAL_STEPS=route runs the route step alone on the shift step's
+# database.
 ECO_FINAL_STEPS ?= extract_func func extract_shift shift route
 eco-final: $(BUILD)/eco_final/eco_final.odb
 $(BUILD)/eco_final/eco_final.odb: $(BUILD)/route/route.odb $(BUILD)/eco_final/inputs.sha
 	for step in $(ECO_FINAL_STEPS); do \
-	  if [ $$step = route ]; then flow/eco_final_route.sh || exit 1; continue; fi; \
 	  ECO_FINAL_STEP=$$step $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(BUILD)/eco_final/$$step.log | grep -E "^eco_final:|^(wns|tns|worst)|DRT-0199|ERROR" || exit 1; \
 	done
 

@@ -212,9 +212,9 @@ set eco_setup_margin 0
 set eco_repair_passes 10
 set eco_hold_margin 5
 set eco_hold_buffer_percent 10
-# The last repair's hold margin covers the change of the wires when its
-# changed nets are routed. Run 22, which routed every net again on the same
-# global routes, lost up to 16 ps of hold there. Shift keeps the same margin: at 20 ps, 26,686 scan hops of
+# The last repair's hold margin covers the change of the wires when the
+# design is routed again on the same global routes. Run 22 lost up to 16 ps
+# of hold there. Shift keeps the same margin: at 20 ps, 26,686 scan hops of
 # run 24's main route fell under it, and the repair stopped at its buffer
 # limit (RSZ-0060) after 18,152 buffers.
 set eco_final_hold_margin 10
@@ -230,10 +230,10 @@ set port_clock_window 30
 set port_clock_buffers {{12 BUFx4_ASAP7_75t_L} {1000 BUFx8_ASAP7_75t_L}}
 set port_clock_rounds 3
 
-# The last repair stage's route is the last before the GDS, so it gets more
-# iterations than the main route. It stops early once no violation is left.
-# Run 22's route of every net of the repaired design reached no violation
-# after iteration 16.
+# The last repair stage routes the whole design again, and it is the last
+# route before the GDS, so it gets more iterations than the main route. It
+# stops early once no violation is left. Run 22's route of the repaired
+# design reached no violation after iteration 16.
 set eco_droute_end_iteration 24
 
 # Fill

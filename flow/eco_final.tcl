@@ -1,17 +1,19 @@
 # Last repair on the routed design
 #
 # The repair reads the main route's extracted wires, and the stage then
-# routes the nets that the repair changed and keeps every other wire, so
-# that the wires, and the clock arrivals with them, stay what the repair saw.
-# Each step runs in a session of its own: ECO_FINAL_STEP=extract_func
-# extracts the main route's database, func repairs slew, setup and hold in
-# func on that extraction, extract_shift extracts the repaired database,
-# shift repairs hold in shift on it, and route routes.
+# routes the whole design again on the global routes that the database
+# keeps, so that the wires, and the clock arrivals with them, stay close to
+# what the repair saw. Each step runs in a session of its own:
+# ECO_FINAL_STEP=extract_func extracts the main route's database, func
+# repairs slew, setup and hold in func on that extraction, extract_shift
+# extracts the repaired database, shift repairs hold in shift on it, and
+# route routes.
 #
 # Extraction runs in a session of its own because it rewrites the wires that
-# it reads (it drops the router's patches): a database written after it gave
-# the kept-wire route 3.85 million violations in the first third of its
-# first iteration, where the main route's database as routed gave 333.
+# it reads, so that the repaired databases keep the wires as routed. A route
+# that kept the untouched wires of a database written after extraction had
+# 3.85 million violations in the first third of its first iteration, where
+# the main route's database as routed gave 333.
 
 source flow/config.tcl
 source flow/setup.tcl
@@ -148,79 +150,32 @@ if {$step in {extract_func extract_shift}} {
   write_db $out_dir/repaired_$step.odb
   puts "eco_final: $step, wrote $out_dir/repaired_$step.odb"
 } elseif {$step eq "route"} {
-  # The wrapper (flow/eco_final_route.sh) names the database to route, the
-  # list of pins and nets whose wires come off, the last iteration and the
-  # database to write; by default the shift step's database is routed to
-  # the stage's result.
-  proc route_setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-      return $::env($name)
-    }
-    return $default
-  }
-  set route_db [route_setting ECO_FINAL_ROUTE_DB $out_dir/repaired_shift.odb]
-  set strip_file [route_setting ECO_FINAL_ROUTE_STRIP $out_dir/route_strip.txt]
-  set route_end_iteration [route_setting ECO_FINAL_ROUTE_END_ITER $eco_droute_end_iteration]
-  set route_out [route_setting ECO_FINAL_ROUTE_OUT $out_dir/eco_final.odb]
   read_platform
-  read_db $route_db
+  read_db $out_dir/repaired_shift.odb
   set_thread_count $num_cores
-  set block [ord::get_db_block]
 
-  # Route the nets that the repair steps changed and keep every other wire.
-  # The repair steps took the wires off those nets and routed them globally.
-  # A route that stops on a pin with no access point (DRT-1231) or on a kept
-  # wire that it cannot connect names the pin or net; the wrapper lists it
-  # and starts again, and this step then takes that net's wires off as well.
-  set stripped 0
-  if {[file exists $strip_file]} {
-    set f [open $strip_file]
-    set names [split [string trim [read $f]] "\n"]
-    close $f
-    foreach name $names {
-      if {$name eq ""} continue
-      set net NULL
-      if {[regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
-        foreach candidate [list $inst_name [string map {\\ ""} $inst_name]] {
-          set inst [$block findInst $candidate]
-          if {$inst ne "NULL"} {
-            set iterm [$inst findITerm $term_name]
-            if {$iterm ne "NULL"} {
-              set net [$iterm getNet]
-            }
-            break
-          }
-        }
-      } else {
-        foreach candidate [list $name [string map {\\ ""} $name]] {
-          set net [$block findNet $candidate]
-          if {$net ne "NULL"} break
-        }
-      }
-      if {$net eq "NULL"} {
-        error "eco_final: no net found for $name in $strip_file"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stripped
-      }
-    }
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
+  # Take every signal wire off and route on the global routes kept in the
+  # database. A route of the changed nets alone that kept every other wire
+  # (run 27, commit cec3f84) stopped on a pin with no access point
+  # (DRT-1231) in its first and third iterations, a new untouched pin each
+  # time the pin before had its wires taken off, and a route started again
+  # from its saved database repaired none of the violations among kept wires.
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
     }
   }
-  puts "eco_final: routing [file tail $route_db] to iteration $route_end_iteration, took the wires off $stripped more nets, $unrouted nets to route"
+  puts "eco_final: took the wires off $removed nets"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $out_dir/route_drc.rpt \
+  detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $out_dir/route_drc.rpt \
     -drc_report_iter_step 1 -verbose 1
   global_connect
-  write_db $route_out
-  puts "eco_final: wrote $route_out"
+  write_db $out_dir/eco_final.odb
+  puts "eco_final: wrote $out_dir/eco_final.odb"
 } else {
   error "eco_final: unknown step $step"
 }
