@@ -384,3 +384,13 @@ Table of runs
      - 58,542 (main route, iteration 3, stopped)
      - 145,220 placed (run 24's placement)
      - 24,213 placed
+   * - `run27 <run27_route.rst>`_
+     - 0c4742c to cec3f84 (on run 24's stages to the main route)
+     - last repair with extraction in sessions of its own (run 24's figures again); route of the changed nets alone with every other wire kept: stopped five times on DRT-1231 pins, and a start from its saved database repaired nothing; no final database; route of every net restored in 5409fd4
+     - -69.8 (after the last repair, estimates)
+     - -1.25 (last repair)
+     - +8.6 after 7,142 buffers in func; +10.0 after 2,380 in shift (estimates)
+     - 219 (run 24's global route)
+     - 32,457 (last route, iteration 1, changed nets alone)
+     - 145,220 placed (run 24's placement)
+     - 24,213 placed
