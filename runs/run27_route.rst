@@ -41,6 +41,16 @@ Commits 5504ce3 to cec3f84 let the wrapper save a checkpoint (commit 9525509 cor
 
 The 32,457 violations after iteration 1 were led by shorts (10,000 or more, the report's limit for a type), end-of-line keep-outs (10,000 or more), metal spacing (3,276), end-of-line spacing (2,456) and cut spacing (2,145), where the new nets met kept wires.
 
+A full global route after hold repair
+-------------------------------------
+
+Run 26's main route had converged slowly after a hold repair at global route whose incremental route, in a session of its own, placed the changed nets without the other nets' usage. A trial read run 26's hold-repaired global-route database and routed every net globally again in a new session, on 6 threads, beside CI. It did not help: 483 overflows against 219, 2.155 m of wire against 2.107 m, and setup -198.8 ps and hold -58.4 ps on the new guides, against -97.0 ps and -37.3 ps on run 26's::
+
+    Total          7485915       3033248           40.52%            11 /  3 / 483
+    exp9: after a full global route
+    wns max -198.8
+    worst slack min -58.4
+
 Not run
 -------
 
