@@ -37,6 +37,13 @@ The route step read the shift step's database, in which 17,795 nets had no wire,
 
 The wrapper of commit 0c4742c (``flow/eco_final_route.sh``) took the wires off each named pin's net and started again from the shift step's database, so each stop cost the whole route up to it. The six nets still had their wires in the shift step's database, so the repair had not touched them or resized their cells, and it held every other cell in place. For the five pins read, the preferred access point stored in the database equalled the one that a pin-access run in a session of its own computed. In the router's source this error is raised when a worker finds a pin of one of its nets with no access point inside the worker's routing box; the boxes shift from one iteration to the next, which would explain why each iteration found new pins. Each start found one more, so the number still hidden is not known.
 
+The pins that stopped the route stand close to the repair's work. The cell of one of them has a changed net on another pin, and the cells of the other five stand 0.3 to 2.5 um from a cell of a changed net. A trial after commit cec3f84 took off, with the changed nets, the wires of every net with a pin on a cell that a changed net reaches: 31,075 more nets (2,428 of them clock nets) on 28,876 cells, 48,884 to route in all. It stopped at 70% of the first iteration on the first pin again (``patch[1]_reg/SE``, whose cell has no changed net and stands 2.5 um from one)::
+
+    exp10: 17809 changed nets on 28876 cells; took the wires off 31075 more nets (2428 clock)
+    [ERROR DRT-1231] Pin u_window.g_buf\[1\].g_lane\[0\].g_row\[0\].g_col\[1\].patch\[1\]_reg/SE does not have access point
+
+Taking off the wires of every net with a pin on a cell within 1 um of a changed net's cell would leave about 21,800 of the 158,211 wired nets in place (136,456 nets to take off; 147,846 within 2 um), so on this repair a route that keeps wires near the repair's cells is nearly a route of every net.
+
 Commits 5504ce3 to cec3f84 let the wrapper save a checkpoint (commit 9525509 corrects its last iteration by one): a start routed iterations 0 and 1 with the six nets' wires off and wrote its database (32,457 violations), and the next start routed on from it. That start made no progress: its first two iterations both ended at 32,434 violations, and it was stopped in its third. Started on a database in which every net has wires, the router ripped up none of them, so a stop cannot be resumed from a saved database, and with a new stop in nearly every start, this route cannot finish on this design as it stands. Commit 5409fd4 removes the wrapper and the checkpoints and goes back to run 24's route of every net; the scripts run at commit cec3f84.
 
 The 32,457 violations after iteration 1 were led by shorts (10,000 or more, the report's limit for a type), end-of-line keep-outs (10,000 or more), metal spacing (3,276), end-of-line spacing (2,456) and cut spacing (2,145), where the new nets met kept wires.
@@ -54,4 +61,4 @@ Run 26's main route had converged slowly after a hold repair at global route who
 Not run
 -------
 
-No route of this run finished, so there is no final database, GDS, extraction of a final layout, sign-off or hand-off view from it, and the sign-off figures of ``signoff/pending`` are still run 22's. The route of every net, which the stage now runs again, was not run here; run 24's reached 12,767 violations after six iterations and 110 minutes. Whether a kept-wire route avoids ``DRT-1231`` with other router settings, or with the wires of every net near the repair's cells taken off, was not tried.
+No route of this run finished, so there is no final database, GDS, extraction of a final layout, sign-off or hand-off view from it, and the sign-off figures of ``signoff/pending`` are still run 22's. The route of every net, which the stage now runs again, was not run here; run 24's reached 12,767 violations after six iterations and 110 minutes. Whether a kept-wire route avoids ``DRT-1231`` with other router settings was not tried, nor one with the wires off every net within 1 um of the repair's cells, which is nearly every net.
