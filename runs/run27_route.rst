@@ -11,9 +11,9 @@ A route of the changed nets alone, started on run 24's shift-repaired database, 
     route.odb as routed:          Completing 30% with 333 violations.
     route.odb extracted first:    Completing 30% with 4098560 violations.
 
-The repair steps had extracted in the session that wrote their databases, so every kept wire reached the route as extraction had left it. The kept-wire routes of runs 16, 21 and 22 and run 25's trial had all started on such databases. The router counts violations only at the end of a batch of workers: every route of this design shows none at 10% and 20% of its first iteration, so run 25's trial, stopped at 20%, had seen no count at all.
+The repair steps had extracted in the session that wrote their databases, so every kept wire reached the route as extraction had left it. Run 25's trial had started on such a database; whether the databases of the earlier kept-wire routes (runs 16, 21 and 22) had been through extraction was not read. The router counts violations only at the end of a batch of workers: every route of this design shows none at 10% and 20% of its first iteration, so run 25's trial, stopped at 20%, had seen no count at all.
 
-Commit 0c4742c gives extraction a step of its own in each mode (``extract_func`` on the main route's database, ``extract_shift`` on the functional repair's), whose SPEF the repair steps read. With the same SPEF (equal to run 24's but for its date line), the repair steps gave run 24's figures again: 48 port-register clock buffers and 3 late registers moved, 412 slew misses repaired, 7,142 hold buffers, -69.8 ps of setup and +8.6 ps of hold on estimates, 14,014 nets to route, in 50 minutes, of which the incremental global route took 30; in shift, 2,380 hold buffers for 1,824 endpoints and +10.0 ps, 4,533 nets, in 7 minutes::
+Commit 0c4742c gives extraction a step of its own in each mode (``extract_func`` on the main route's database, ``extract_shift`` on the functional repair's), whose SPEF the repair steps read. With the functional SPEF equal to run 24's but for its date line, the repair steps gave run 24's figures again: 48 port-register clock buffers and 3 late registers moved, 412 slew misses repaired, 7,142 hold buffers, -69.8 ps of setup and +8.6 ps of hold on estimates, 14,014 nets to route, in 50 minutes, of which the incremental global route took 30; in shift, 2,380 hold buffers for 1,824 endpoints and +10.0 ps, 4,533 nets, in 7 minutes::
 
     [INFO RSZ-0032] Inserted 7142 hold buffers.
     wns max -69.8
@@ -37,7 +37,7 @@ The route step read the shift step's database, in which 17,795 nets had no wire,
 
 The wrapper of commit 0c4742c (``flow/eco_final_route.sh``) took the wires off each named pin's net and started again from the shift step's database, so each stop cost the whole route up to it. The six nets still had their wires in the shift step's database, so the repair had not touched them or resized their cells, and it held every other cell in place. For the five pins read, the preferred access point stored in the database equalled the one that a pin-access run in a session of its own computed. In the router's source this error is raised when a worker finds a pin of one of its nets with no access point inside the worker's routing box; the boxes shift from one iteration to the next, which would explain why each iteration found new pins. Each start found one more, so the number still hidden is not known.
 
-The pins that stopped the route stand close to the repair's work. The cell of one of them has a changed net on another pin, and the cells of the other five stand 0.3 to 2.5 um from a cell of a changed net. A trial after commit cec3f84 took off, with the changed nets, the wires of every net with a pin on a cell that a changed net reaches: 31,075 more nets (2,428 of them clock nets) on 28,876 cells, 48,884 to route in all. It stopped at 70% of the first iteration on the first pin again (``patch[1]_reg/SE``, whose cell has no changed net and stands 2.5 um from one)::
+The pins that stopped the route stand close to the repair's work. The cell of one of them has a changed net on another pin, and the centres of the other five cells stand 0.3 to 2.5 um (in x plus y) from the centre of a cell with a changed net. A trial after commit cec3f84 took off, with the changed nets, the wires of every net with a pin on a cell that a changed net reaches: 31,075 more nets (2,428 of them clock nets) on 28,876 cells, 48,884 to route in all. It stopped at 70% of the first iteration on the first pin again (``patch[1]_reg/SE``, whose cell has no changed net and stands 2.5 um from one)::
 
     exp10: 17809 changed nets on 28876 cells; took the wires off 31075 more nets (2428 clock)
     [ERROR DRT-1231] Pin u_window.g_buf\[1\].g_lane\[0\].g_row\[0\].g_col\[1\].patch\[1\]_reg/SE does not have access point
@@ -61,4 +61,4 @@ Run 26's main route had converged slowly after a hold repair at global route who
 Not run
 -------
 
-No route of this run finished, so there is no final database, GDS, extraction of a final layout, sign-off or hand-off view from it, and the sign-off figures of ``signoff/pending`` are still run 22's. The route of every net, which the stage now runs again, was not run here; run 24's reached 12,767 violations after six iterations and 110 minutes. Whether a kept-wire route avoids ``DRT-1231`` with other router settings was not tried, nor one with the wires off every net within 1 um of the repair's cells, which is nearly every net.
+No route of this run finished, so there is no final database, GDS, extraction of a final layout, sign-off or hand-off view from it, and the sign-off figures of ``signoff/pending`` are still run 22's. The route of every net, which the stage now runs again, was started twice and stopped in its first iteration, to free the machine for the trials and CI; run 24's reached 12,767 violations after six iterations and 110 minutes. Whether a kept-wire route avoids ``DRT-1231`` with other router settings was not tried, nor one with the wires off every net within 1 um of the repair's cells, which is nearly every net.
