@@ -219,6 +219,14 @@ set eco_hold_buffer_percent 10
 # limit (RSZ-0060) after 18,152 buffers.
 set eco_final_hold_margin 10
 set eco_final_shift_hold_margin 10
+# Cells that the last repair's hold steps may insert. The repair settings
+# bar every *xp* cell, and with them the hold buffers: at FF, HB4xp67 takes
+# 30 to 40 ps where BUFx2 takes 11 to 16 ps, for 1.4 times its area. On
+# run 29's main route, the functional step took hold on its 3,292 failing
+# endpoints from -116.9 ps to -3.8 ps with 3,743 buffers with them, and to
+# +10.0 ps with 6,806 without them, and its setup total fell to -6.16 ns
+# against -1.34 ns (run 30).
+set eco_final_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Port registers that the tree clocks more than port_clock_window ps ahead
 # of the mean arrival get a buffer on their clock, in ps. Sign-off allows
