@@ -238,11 +238,13 @@ set port_clock_window 30
 set port_clock_buffers {{12 BUFx4_ASAP7_75t_L} {1000 BUFx8_ASAP7_75t_L}}
 set port_clock_rounds 3
 
-# The last repair stage routes the whole design again, and it is the last
-# route before the GDS, so it gets more iterations than the main route. It
-# stops early once no violation is left. Run 22's route of the repaired
-# design reached no violation after iteration 16.
-set eco_droute_end_iteration 24
+# The last repair stage routes the whole design again. It stops after
+# iteration 8, as the main route does, or earlier once no violation is left,
+# so that a route that has not converged still gives a final database within
+# a working session: run 28's route of every net stood at 3,328 violations
+# after iteration 12 and 3 h 11 min. Run 22's route of its repaired design
+# reached no violation only after iteration 16.
+set eco_droute_end_iteration 8
 
 # Threshold swap
 # Passes of the swap, worst endpoints read in each pass, and the hold slack
