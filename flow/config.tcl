@@ -184,6 +184,17 @@ set cts_repair_tns 50
 set cts_repair_passes 10
 set hold_margin 3
 set hold_buffer_percent 25
+# Cells that every hold repair may insert, which the repair settings bar
+# with every *xp* cell: at FF, HB4xp67 takes 30 to 40 ps where BUFx2 takes
+# 11 to 16 ps, for 1.4 times its area. On run 24's placement (run 31), the
+# tree stage's hold repair inserted 3,725 HB4xp67 and 7 BUFx2 where it had
+# inserted 6,964 buffers, and left -14.9 ps of hold (-17.2 ps in all,
+# from -97.0 ps) at the IBC candidate port's registers; the shift stage
+# inserted 1,748 where it had inserted 3,432, and global route left 191
+# overflows against 270, with setup at -95.6 ps against -144.0 ps and hold
+# at -64.6 ps against -104.3 ps (run 29). The repair's own count of hold
+# buffers (RSZ-0032) leaves the HB cells out at the tree stage.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global route
 # Run 4's first global route left 6,632 overflows, mostly M4 between the
@@ -219,14 +230,12 @@ set eco_hold_buffer_percent 10
 # limit (RSZ-0060) after 18,152 buffers.
 set eco_final_hold_margin 10
 set eco_final_shift_hold_margin 10
-# Cells that the last repair's hold steps may insert. The repair settings
-# bar every *xp* cell, and with them the hold buffers: at FF, HB4xp67 takes
-# 30 to 40 ps where BUFx2 takes 11 to 16 ps, for 1.4 times its area. On
+# Cells that the last repair's hold steps may insert, as at the tree. On
 # run 29's main route, the functional step took hold on its 3,292 failing
 # endpoints from -116.9 ps to -3.8 ps with 3,743 buffers with them, and to
 # +10.0 ps with 6,806 without them, and its setup total fell to -6.16 ns
 # against -1.34 ns (run 30).
-set eco_final_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco_final_hold_cells $hold_cells
 
 # Port registers that the tree clocks more than port_clock_window ps ahead
 # of the mean arrival get a buffer on their clock, in ps. Sign-off allows

@@ -54,6 +54,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes $cts_repair_passes
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring

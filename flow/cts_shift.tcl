@@ -24,6 +24,7 @@ report_tns -min -digits 1
 # Repair hold in shift. The functional hold was repaired with the tree, but
 # shift times the scan ports and the ring ports against the tester's clocks,
 # and each scan hop between gated branches again.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement -max_displacement $legalize_displacement

@@ -11,12 +11,12 @@
 # leaf in their stitched order. A chain's first and last registers, its
 # lockup latches and the stages of each synchronizer keep their places, so
 # chain lengths, chain ends and clock domain changes stay as the scan stage
-# made them. Buffers and inverters that fed only a rewired scan input are
-# removed.
+# made them. Buffers, hold buffers and inverters that fed only a rewired
+# scan input are removed.
 
 # Scan load of a net: the SI pin or lockup latch D pin that it feeds,
-# through buffers and inverters, or a scan_out port. Returns {inst pin} or
-# {bterm OUT}, or {} if the net feeds no scan load.
+# through buffers, hold buffers and inverters, or a scan_out port.
+# Returns {inst pin} or {bterm OUT}, or {} if the net feeds no scan load.
 proc scan_order_load {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -35,7 +35,7 @@ proc scan_order_load {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         set load [scan_order_load $out]
@@ -190,7 +190,7 @@ proc order_scan_hops {chains sync_pattern} {
       }
       if {$loads || $driver eq ""} break
       set master [[$driver getMaster] getName]
-      if {!([string match BUF* $master] || [string match INV* $master])} break
+      if {!([string match BUF* $master] || [string match HB* $master] || [string match INV* $master])} break
       set input [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
