@@ -414,3 +414,13 @@ Table of runs
      - 955 (main route, iteration 8)
      - 145,220 placed (run 24's placement)
      - 24,213 placed
+   * - `run30 <run30_eco_final.rst>`_
+     - 39006f1 and 3a4790c (last repair and last route on run 29's stages to the main route)
+     - HB4xp67 hold buffers in the last repair: 3,743 in func and 634 in shift (run 29: 6,806 and 2,247); last route stopped during its fifth count at 17,214 violations after the fourth (run 28: 22,489); no final database
+     - -103.6 (after the last repair's func step, estimates)
+     - -6.16 (last repair, estimates; run 29: -1.34)
+     - -3.8 after 3,743 buffers in func; +10.0 after 634 in shift (estimates)
+     - 270 (run 29's global route)
+     - 17,214 (last route, fourth count, stopped)
+     - 145,220 placed (run 24's placement)
+     - 24,213 placed
