@@ -97,7 +97,13 @@ if {$step in {extract_func extract_shift}} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
   }
   set hold_margin_of_step [expr {$step eq "func" ? $eco_final_hold_margin : $eco_final_shift_hold_margin}]
+  # Hold repair with the HB hold buffers first, then, for the endpoints
+  # where their delay would break setup, with the repair settings' buffers.
+  # With the HB cells alone, run 31's functional step found 2,105 endpoints
+  # under the margin and left -22.4 ps of hold (RSZ-0064).
   unset_dont_use [get_lib_cells $eco_final_hold_cells]
+  repair_timing -hold -hold_margin $hold_margin_of_step -max_buffer_percent $eco_hold_buffer_percent
+  set_dont_use [get_lib_cells $eco_final_hold_cells]
   repair_timing -hold -hold_margin $hold_margin_of_step -max_buffer_percent $eco_hold_buffer_percent
   report_wns -digits 1
   report_tns -digits 1
