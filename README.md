@@ -21,9 +21,19 @@ Denim-SCI 1.0 is the block as run 21 built it: the RTL of commit 0002439 with th
 
 ## Since release 1.0
 
-Run 22 (`runs/run22_eco_final.rst`) ran the new last-repair stage (`make eco-final`, `flow/eco_final.tcl`) on run 21's routed database and then the whole sign-off: `SIGNOFF OPEN`, 25 checks passed, slack, clocks and electrical open. The stage repairs slew, setup and hold on the routed wires' extraction, moves late port registers one tree level up, and routes every net again on the global routes that the database keeps. Hold went from -45.4 ps to -6.0 ps at FF and every port register came inside its window, but setup went from -73.4 ps to -83.4 ps, since the repair timed the 4,764 nets that it changed without their wires and its hold buffers on the IBC candidate inputs then cost setup. The moved port registers also raised the worst clock slew. Run 23 (`runs/run23_tree.rst`) built the clock tree by script, a trunk and a four-level H-tree with measured balancing, and judged it at the tree stage and global route on run 21's placement: insertion 394.8 to 483.8 ps and 89.0 ps of skew on estimates, against 446.6 to 606.2 ps and 159.6 ps, but 327 global-route overflows against 168, more hold buffers and 13.3 mW of always-on clock power against 9.2 mW. It stays on branch `htree`.
+Run 22 (`runs/run22_eco_final.rst`), the last sign-off, ran the last-repair stage on run 21's routed database and then the whole sign-off: `SIGNOFF OPEN`, 25 checks passed, slack, clocks and electrical open. Hold went from -45.4 ps to -6.0 ps at FF and every port register came inside its window, but setup went from -73.4 ps to -83.4 ps and the moved port registers raised the worst clock slew. A clock tree built by script (run 23, `runs/run23_tree.rst`) stays on branch `htree`.
 
-Since run 22 three faults were mended, and no layout of the result has been signed off yet. The registers took a commit made while the core was in reset only at the second tile after the release; a ring-side open level now holds the tile start until such a commit arrives (commit 65fdbe9), and the bench run `reset_core` checks it at power-up, at a core reset alone and just after the release. The shift constraints held `scan_en` at the port, which in OpenSTA stops the clock at every clock gate, so the shift timing of runs 21 and 22, in sign-off and in the hand-off SDC, covered only the flops behind no gate (1,732 of 31,527 scan flops on run 24's scan database); they now hold it at the scan flops' SE pins (commit 76e9366), and `flow/shift_timing.tcl` fails any stage on which a scan flop or a lockup hop is untimed in shift. `make bench` now fails when a run fails. The flow runs the last repair on the main route's database, without the ECO and ECO route stages, whose scripts stay in the tree and run at commit ee3f64b. Runs 24 to 27 took the mended RTL through this flow, and none reached a final database. In run 24 (`runs/run24_full.rst`) the tree needed 6,964 hold buffers, global route left 219 overflows, the main route ended with 1,209 violations, the last repair started from -209.4 ps of setup and -101.8 ps of hold and added 9,522 hold buffers, and its route of every net still had 12,767 violations after six iterations and 110 minutes. Run 25 (`runs/run25_groute.rst`) traced the loss of hold between the tree and global route to clock nets of the gated subtrees that the global router detours. Run 26 (`runs/run26_route.rst`) repaired hold at global route in a session of its own, and its main route then converged far more slowly, so that repair was withdrawn. Run 27 (`runs/run27_route.rst`) found that extraction rewrites the wires that it reads, so the last repair now extracts in sessions of its own; a route of the changed nets alone then reached 32,402 violations after two iterations (run 24: 65,551), but stopped on a new pin without access point (`DRT-1231`) in nearly every start, on cells up to 2.5 um from the repair's, and could not resume from a saved database, so the stage routes every net again. Run 28 (`runs/run28_route.rst`) ran that route of every net on run 27's repaired database for 3 hours and 11 minutes: 3,328 violations after iteration 12, a third of them in one 20 um square at the top edge that holds the sequencer's source replay store, where the main route also left 779 of its 1,209 and where 106 of the 120 hold buffers end on scan inputs. After the tree, the shift stage now groups each chain's hops by leaf clock net (commit b221010, `flow/scan_order.tcl`), which on run 24's tree took the shift stage's net hold buffers from 3,174 to 2,272 and those in that square from 122 to 84; a stage after the last route (`make eco-vt`) swaps LVT cells on failing setup paths to SLVT without touching a wire, which took run 24's main route from -209.4 ps to -128.7 ps. Run 29 (`runs/run29_route.rst`) took the grouped hops from the shift stage through the main route, which ended at 955 violations in 68 minutes (run 24: 1,209 in 103 minutes), 580 of them still in the replay store's square, and through the last repair's functional and shift steps (6,806 and 2,247 hold buffers, -103.6 ps of setup on estimates); its last route was stopped in iteration 3 with 4 to 11% more violations than run 28's in each iteration, and the threshold swap and a sign-off have not run. A screen over the replay store at placement brought global route down to 140 overflows but lost 57 ps of setup and 89 ps of hold there, and stays out of the flow. Every figure below is still run 21's or run 22's. The next work: run 29's last route, threshold swap, final stage and sign-off, in a session of their own; a last route that finishes within a working session, which the route of every net of run 24's repaired database did not; fewer hold buffers in the last repair, through shorter or straighter clock nets in the gated subtrees, leaf buffers sized for their routed wire, or hold repair on global-route wires in the session that routes; a repair that times its new nets with their wires; hold repair kept off the IBC input paths where the tree is late; the port-register move bounded by slew and fanout; and a designed tree with fewer balancing buffers.
+Three faults of version 1.0 are mended in the repository:
+
+- The registers took a commit made while the core was in reset only at the second tile after the release, and `COMMIT` read 0x03. A ring-side open level now holds the tile start until such a commit arrives (commit 65fdbe9), and the bench run `reset_core` checks it at power-up with the ring released first, at a core reset alone and just after the release.
+- The shift constraints held `scan_en` at the port, which in OpenSTA stops the clock at every clock gate, so shift timing in sign-off and in the hand-off SDC covered only the flops behind no gate (1,732 of 31,527 scan flops on run 24's scan database). They now hold it at the scan flops' SE pins (commit 76e9366), and `flow/shift_timing.tcl` fails any stage on which a scan flop or a lockup hop is untimed in shift.
+- `make bench` lost each run's status; it now fails when a run fails or prints no verdict (commit fdafaeb).
+
+No layout of the mended design has reached a final database yet, so none has been signed off, and every figure below is still run 21's or run 22's. The flow that lays it out differs from run 21's: the shift stage groups each chain's scan hops by leaf clock net (`flow/scan_order.tcl`); every hold repair may insert the HB hold buffers, and the last repair mends with the smaller buffers what they leave; the last repair (`make eco-final`) extracts the main route in a session of its own, repairs on that extraction and routes every net again on the kept global routes, stopping after iteration 8; and `make eco-vt` swaps LVT cells on failing setup paths to SLVT without touching a wire. The ECO and ECO route stages of runs 17 to 22 stay in the tree outside the build and run at commit ee3f64b.
+
+Runs 24 to 31 took the mended design through this flow as it grew (`runs/README.rst`), and none of their routes converged. The largest share of their violations lay in one 20 um square at the top edge, which holds the sequencer's source replay store. Run 31 (`runs/run31_route.rst`), with HB hold buffers at every hold repair, halved the tree's hold buffers (3,732 against 6,964), brought global route to 191 overflows against 270 with setup at -95.6 ps and hold at -64.6 ps against -144.0 ps and -104.3 ps (run 29), and ended its main route at 553 violations against 955, 381 of them in the replay store's square; its last repair read -141.0 ps of setup and -74.5 ps of hold on that route's extraction and ended at -67.6 ps and +10.0 ps on estimates with 2,266 hold cells in func and 579 in shift (run 29: 6,806 and 2,247; run 22, whose last route converged: 2,324 and 445). Its last route, with about as many hold cells as run 22's, ended its bound of eight iterations at 1,235 violations, 610 of them in the replay store's square, so there is again no final database to sign off, and the threshold swap's extraction of that route read -921.4 ps of setup, with single cells taking over 550 ps into small loads, which points at the route's faults rather than at the design's timing (not traced).
+
+The next work: a replay store that routes (its registers spread over a larger area at placement, or padding around them), so that the main and last routes converge; then the last route, threshold swap, final stage and sign-off of that layout; hold repair kept off the IBC input paths where the tree is late; the port-register move bounded by slew and fanout; and a designed tree with fewer balancing buffers.
 
 ## Targets
 
@@ -58,9 +68,9 @@ You need the installed `signoff` command (the project's sign-off), Yosys with `r
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on that database, the own checks with their bad inputs, and the scan shift check on the placed netlist. It also runs the shift timing check at global placement and sees it fail on constraints that hold `scan_en` at the port. It ends with a line `N passed, N failed`; the last run (commit 3f9bb63), from a clean clone with an empty HOME, passed 20 of 20 steps in 20 minutes |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on that database, the own checks with their bad inputs, and the scan shift check on the placed netlist. It also runs the shift timing check at global placement and sees it fail on constraints that hold `scan_en` at the port. It ends with a line `N passed, N failed`; the last run (commit 640a0af), from a clean clone with an empty HOME, passed 20 of 20 steps in 20 minutes |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs; it fails when a run fails or prints no verdict |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-shift`, `make groute`, `make route`, `make eco-final`, `make eco-vt`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make cts-shift` repairs hold in shift mode after the clock tree. `make eco-final` extracts the main route's wires in a session of its own, repairs slew, setup and hold in `func` and then hold in `shift` on that extraction, and routes every net again on the kept global routes. `make eco-vt` extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which keeps every wire, sparing any cell with a pin under 10 ps of hold slack. `make final` reads that stage's database, writes the netlist, DEF, SPEF and GDS, and times the final database in shift (`flow/shift_timing.tcl`), failing unless every scan flop and the lockup latch's hops are timed. `flow/eco.tcl` and `flow/eco_route.tcl`, the ECO stages of runs 17 to 22, stay in the tree outside the build; they run at commit ee3f64b |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-shift`, `make groute`, `make route`, `make eco-final`, `make eco-vt`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make cts-shift` repairs hold in shift mode after the clock tree. `make eco-final` extracts the main route's wires in a session of its own, repairs slew, setup and hold in `func` and then hold in `shift` on that extraction (hold with the HB hold buffers first, then with the smaller buffers where an HB cell would break setup), and routes every net again on the kept global routes, stopping after iteration 8. `make eco-vt` extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which keeps every wire, sparing any cell with a pin under 10 ps of hold slack. `make final` reads that stage's database, writes the netlist, DEF, SPEF and GDS, and times the final database in shift (`flow/shift_timing.tcl`), failing unless every scan flop and the lockup latch's hops are timed. `flow/eco.tcl` and `flow/eco_route.tcl`, the ECO stages of runs 17 to 22, stay in the tree outside the build; they run at commit ee3f64b |
 | `make layout-picture` | Picture of M2 to M9 of the final GDS, for the run records |
 | `make floorplan-picture` | Picture of the placed macros, cells, clock tree cells and clock gates of the final DEF, without routing |
 | `make views` | Hand-off views from the final database as it stands (no flow stage runs): GDS, LEF, netlist, SPEF, an SDC for each of `func` and `shift`, and a Liberty model and an early model for the min analysis for each of SS and FF, each model and SDC in an OpenROAD session of its own |
