@@ -184,11 +184,11 @@ Rails run on M1 and M2, straps on M5 and M6, and the M7 straps are the block's s
 Clock tree and routing
 ----------------------
 
-Each tree is built after placement with BUFx4 to BUFx12 buffers, clusters of at most 20 sinks within 30 um, and M5 wire estimates. The SRAM clock pins sit behind their access gates, so they hang on the gated tree like any gated register. ``scan_en`` is buffered as a tree before the clock tree, because its port is held constant in functional mode and repair would skip it. The constraints are read again once the tree exists, so that the port budgets count from the registers' mean clock arrival. Setup is repaired before the tree and after it, and hold after it in both modes, with a 3 ps margin over the uncertainty. Every legalization from placement on keeps one free site on each side of every cell. Without it the tree's buffers and the hold buffers packed some 10 um bins to 98%, and the detailed route stalled. After the tree a cell may move up to 100 um across and 50 um up or down, since the register arrays of the window's write queues and the replay stores stand near 79% in 10 um bins, where the padding leaves no free site nearby.
+Each tree is built after placement with BUFx4 to BUFx12 buffers, clusters of at most 20 sinks within 30 um, and M5 wire estimates. The SRAM clock pins sit behind their access gates, so they hang on the gated tree like any gated register. ``scan_en`` is buffered as a tree before the clock tree, because its port is held constant in functional mode and repair would skip it. The constraints are read again once the tree exists, so that the port budgets count from the registers' mean clock arrival. Setup is repaired before the tree and after it, and hold after it in both modes, with a 3 ps margin over the uncertainty. Hold repair may use the HB hold buffers, which the repair settings otherwise bar with every ``*xp*`` cell: HB4xp67 gives about 2.5 times BUFx2's delay at FF for 1.4 times its area, and took run 31's tree from 6,964 hold buffers to 3,732 cells. Every legalization from placement on keeps one free site on each side of every cell. Without it the tree's buffers and the hold buffers packed some 10 um bins to 98%, and the detailed route stalled. After the tree a cell may move up to 100 um across and 50 um up or down, since the register arrays of the window's write queues and the replay stores stand near 79% in 10 um bins, where the padding leaves no free site nearby.
 
 The last repair stage brings the port registers toward the mean arrival of the clock, since sign-off allows them 5% of the period from it. A port register more than 30 ps early gets a clock buffer of its own, and one more than 30 ps late is moved one tree level up, from its leaf buffer's output to that buffer's input.
 
-Signals route on M2 to M7 and clock nets on M4 to M7. The global router's capacity is reduced by 25% on every layer, and its rip-up is bounded at ten iterations. Setup is repaired on global-route wires, and hold is next repaired in the last repair stage. The detailed route stops after iteration 8 if it has not converged. The last repair stage (``make eco-final``) reads the routed database and times it on extracted wires. In ``func`` it moves the port registers' clocks and repairs slew, setup and hold, and in ``shift`` it repairs hold, each with a 10 ps hold margin. Only the new and resized cells move. The margin allows for the change of the wires in the route that follows. A wider margin in shift is not possible, since most scan hops between neighbouring flops have less than 20 ps of hold slack. Extraction runs in a session of its own for each mode, since it rewrites the wires that it reads, and the repairs read its SPEF. The stage then takes every signal wire off and routes the whole design again on the global routes that the database keeps, for up to 24 iterations, stopping once no violation is left. The threshold-swap stage (``make eco-vt``) extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which have the same outline and pins, so no wire changes; it leaves alone any cell with a pin under 10 ps of hold slack. The final stage (fill, GDS, netlist and SPEF) reads that stage's database.
+Signals route on M2 to M7 and clock nets on M4 to M7. The global router's capacity is reduced by 25% on every layer, and its rip-up is bounded at ten iterations. Setup is repaired on global-route wires, and hold is next repaired in the last repair stage. The detailed route stops after iteration 8 if it has not converged. The last repair stage (``make eco-final``) reads the routed database and times it on extracted wires. In ``func`` it moves the port registers' clocks and repairs slew, setup and hold, and in ``shift`` it repairs hold, each with a 10 ps hold margin, first with the HB hold buffers and then, where an HB cell's delay would break setup, with the smaller buffers. Only the new and resized cells move. The margin allows for the change of the wires in the route that follows. A wider margin in shift is not possible, since most scan hops between neighbouring flops have less than 20 ps of hold slack. Extraction runs in a session of its own for each mode, since it rewrites the wires that it reads, and the repairs read its SPEF. The stage then takes every signal wire off and routes the whole design again on the global routes that the database keeps, for up to eight iterations, stopping earlier once no violation is left. The threshold-swap stage (``make eco-vt``) extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which have the same outline and pins, so no wire changes; it leaves alone any cell with a pin under 10 ps of hold slack. The final stage (fill, GDS, netlist and SPEF) reads that stage's database.
 
 Clock tree budgets
 ------------------
