@@ -426,7 +426,7 @@ Table of runs
      - 24,213 placed
    * - `run31 <run31_route.rst>`_
      - 273accb and 640a0af (tree to last route, on run 24's stages to placement)
-     - HB hold buffers at every hold repair: 3,732 hold cells at the tree (run 29: 6,964), 1,748 in shift; main route 553 violations after iteration 8 in 61 minutes; last repair 2,266 hold cells in func, 579 in shift; last route 1,235 violations after iteration 8, 610 in the replay store; no final database
+     - HB hold buffers at every hold repair: 3,732 hold cells at the tree (run 29: 6,964), 1,748 in shift; main route 553 violations after iteration 8 in 61 minutes; last repair 2,266 hold cells in func, 579 in shift; last route 1,235 violations after iteration 8, 610 in the replay store; final database and GDS with those violations, not signed off
      - -95.6 (global route), -141.0 (main route's extraction), -67.6 (after the last repair's func step, estimates)
      - -6.47 (global route), -11.25 (main route's extraction), -3.96 (last repair)
      - 3,732 hold cells at the tree, -14.9 left; 1,748 in shift after 788 removed, -1.7 left; -64.6 at global route, -74.5 on the main route, +10.0 after 2,266 more, and +10.0 in shift after 579

@@ -94,7 +94,20 @@ Threshold swap on the unfinished route
     vt_swap: 3119 cells swapped to SLVT, 6790 of 164883 cells SLVT
     worst slack max -926.2
 
+Final stage
+-----------
+
+The final stage then filled the design, wrote the final database, netlist, DEF, SPEF and GDS (``gds: wrote build/denim_sci/final/final.gds with 0 errors``), and timed the final database in shift with ``constraints/shift.sdc``. Every scan flop is timed for hold at its scan input, the 29,747 behind clock gates among them, and so are both hops of the lockup latch; the worst shift hold, -365.8 ps, comes from the same extraction of an unconverged route::
+
+    shift_timing: 31527 of 31527 scan flops timed for hold at SI, 29747 of 29747 behind the 1145 clock gates
+    shift_timing: the hop into scan_lockup_15_0 has 18.9 ps of hold slack
+    shift_timing: the hop out of scan_lockup_15_0 has 5177.0 ps of hold slack
+    shift_timing: worst slack min -365.8
+    shift_timing: final: every scan flop and lockup hop timed in shift
+
+The layout picture of that GDS (M2 to M9) is ``runs/layout_run31.png``.
+
 Not run
 -------
 
-The route did not converge, so there is no sign-off of this layout, and no timing figure of it stands. Which wires give the swap stage's extracted delays was not read. The final stage was left running at the end of the working session and was stopped; the GDS, its layout picture, the shift timing of the final database, sign-off and the views did not run to an end. The replay store's square needs a placement that routes before the last route can finish: the screen of run 29's trial moved the store's registers out of the box and cost setup and hold, and padding around its registers or a larger area for the store were not tried.
+The route did not converge, so this layout was not signed off, and no timing figure of it stands. Which wires give the extracted delays of the swap and shift timing was not read. Sign-off, the views and their check did not run on it. The replay store's square needs a placement that routes before the last route can finish: the screen of run 29's trial moved the store's registers out of the box and cost setup and hold, and padding around its registers or a larger area for the store were not tried.

@@ -29,9 +29,9 @@ Three faults of version 1.0 are mended in the repository:
 - The shift constraints held `scan_en` at the port, which in OpenSTA stops the clock at every clock gate, so shift timing in sign-off and in the hand-off SDC covered only the flops behind no gate (1,732 of 31,527 scan flops on run 24's scan database). They now hold it at the scan flops' SE pins (commit 76e9366), and `flow/shift_timing.tcl` fails any stage on which a scan flop or a lockup hop is untimed in shift.
 - `make bench` lost each run's status; it now fails when a run fails or prints no verdict (commit fdafaeb).
 
-No layout of the mended design has reached a final database yet, so none has been signed off, and every figure below is still run 21's or run 22's. The flow that lays it out differs from run 21's: the shift stage groups each chain's scan hops by leaf clock net (`flow/scan_order.tcl`); every hold repair may insert the HB hold buffers, and the last repair mends with the smaller buffers what they leave; the last repair (`make eco-final`) extracts the main route in a session of its own, repairs on that extraction and routes every net again on the kept global routes, stopping after iteration 8; and `make eco-vt` swaps LVT cells on failing setup paths to SLVT without touching a wire. The ECO and ECO route stages of runs 17 to 22 stay in the tree outside the build and run at commit ee3f64b.
+No layout of the mended design has reached a routed database without violations yet, so none has been signed off, and every figure below is still run 21's or run 22's. The flow that lays it out differs from run 21's: the shift stage groups each chain's scan hops by leaf clock net (`flow/scan_order.tcl`); every hold repair may insert the HB hold buffers, and the last repair mends with the smaller buffers what they leave; the last repair (`make eco-final`) extracts the main route in a session of its own, repairs on that extraction and routes every net again on the kept global routes, stopping after iteration 8; and `make eco-vt` swaps LVT cells on failing setup paths to SLVT without touching a wire. The ECO and ECO route stages of runs 17 to 22 stay in the tree outside the build and run at commit ee3f64b.
 
-Runs 24 to 31 took the mended design through this flow as it grew (`runs/README.rst`), and none of their routes converged. The largest share of their violations lay in one 20 um square at the top edge, which holds the sequencer's source replay store. Run 31 (`runs/run31_route.rst`), with HB hold buffers at every hold repair, halved the tree's hold buffers (3,732 against 6,964), brought global route to 191 overflows against 270 with setup at -95.6 ps and hold at -64.6 ps against -144.0 ps and -104.3 ps (run 29), and ended its main route at 553 violations against 955, 381 of them in the replay store's square; its last repair read -141.0 ps of setup and -74.5 ps of hold on that route's extraction and ended at -67.6 ps and +10.0 ps on estimates with 2,266 hold cells in func and 579 in shift (run 29: 6,806 and 2,247; run 22, whose last route converged: 2,324 and 445). Its last route, with about as many hold cells as run 22's, ended its bound of eight iterations at 1,235 violations, 610 of them in the replay store's square, so there is again no final database to sign off, and the threshold swap's extraction of that route read -921.4 ps of setup, with single cells taking over 550 ps into small loads, which points at the route's faults rather than at the design's timing (not traced).
+Runs 24 to 31 took the mended design through this flow as it grew (`runs/README.rst`), and none of their routes converged. The largest share of their violations lay in one 20 um square at the top edge, which holds the sequencer's source replay store. Run 31 (`runs/run31_route.rst`), with HB hold buffers at every hold repair, halved the tree's hold buffers (3,732 against 6,964), brought global route to 191 overflows against 270 with setup at -95.6 ps and hold at -64.6 ps against -144.0 ps and -104.3 ps (run 29), and ended its main route at 553 violations against 955, 381 of them in the replay store's square; its last repair read -141.0 ps of setup and -74.5 ps of hold on that route's extraction and ended at -67.6 ps and +10.0 ps on estimates with 2,266 hold cells in func and 579 in shift (run 29: 6,806 and 2,247; run 22, whose last route converged: 2,324 and 445). Its last route, with about as many hold cells as run 22's, ended its bound of eight iterations at 1,235 violations, 610 of them in the replay store's square, so its final database, GDS and layout picture (`runs/layout_run31.png`) carry those router violations and were not signed off, and the threshold swap's extraction of that route read -921.4 ps of setup, with single cells taking over 550 ps into small loads, which points at the route's faults rather than at the design's timing (not traced).
 
 The next work: a replay store that routes (its registers spread over a larger area at placement, or padding around them), so that the main and last routes converge; then the last route, threshold swap, final stage and sign-off of that layout; hold repair kept off the IBC input paths where the tree is late; the port-register move bounded by slew and fanout; and a designed tree with fewer balancing buffers.
 
