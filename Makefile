@@ -18,7 +18,7 @@ export NUM_CORES
 export RTL_FILES
 
 .PRECIOUS: $(BUILD)/%/inputs.sha
-.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final eco-clean eco-vt final views ci-flow ci-flow-checks check-floorplan check-floorplan-bad check-shift-timing check-shift-timing-bad FORCE
+.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final eco-clean eco-vt final views check-eco-clean ci-flow ci-flow-checks check-floorplan check-floorplan-bad check-shift-timing check-shift-timing-bad FORCE
 all: place
 
 # Input hashes: a stage reruns when the content of its inputs changes. The
@@ -112,18 +112,23 @@ $(BUILD)/eco_final/eco_final.odb: $(BUILD)/route/route.odb $(BUILD)/eco_final/in
 	done
 
 # The last route's violations routed again on the routed database, every
-# other wire kept. A start that stops on a pin without an access point
-# (DRT-1231) is followed by another, which also takes the wires off that
-# pin's net, up to ECO_CLEAN_STARTS starts.
+# other wire kept; with none, the database passes on unchanged. A start
+# passes when OpenROAD exits with 0 and has written the database. A start
+# that stops on a pin without an access point (DRT-1231) is followed by
+# another, which also takes the wires off that pin's net, up to
+# ECO_CLEAN_STARTS starts; any other failure ends the target.
 ECO_CLEAN_STARTS ?= 6
 eco-clean: $(BUILD)/eco_clean/eco_clean.odb
 $(BUILD)/eco_clean/eco_clean.odb: $(BUILD)/eco_final/eco_final.odb $(BUILD)/eco_clean/inputs.sha
-	rm -f $(BUILD)/eco_clean/start*.log
+	rm -f $@ $(BUILD)/eco_clean/start*.log
 	for start in $$(seq 1 $(ECO_CLEAN_STARTS)); do \
-	  $(OPENROAD) flow/eco_clean.tcl > $(BUILD)/eco_clean/start$$start.log 2>&1; \
-	  grep -E "^eco_clean:|DRT-0199|ERROR" $(BUILD)/eco_clean/start$$start.log; \
-	  if grep -q "^eco_clean: wrote" $(BUILD)/eco_clean/start$$start.log; then exit 0; fi; \
-	  grep -q "DRT-1231" $(BUILD)/eco_clean/start$$start.log || exit 1; \
+	  log=$(BUILD)/eco_clean/start$$start.log; \
+	  $(OPENROAD) flow/eco_clean.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "^eco_clean:|DRT-0199|ERROR|^Error" $$log; \
+	  if [ $$status -eq 0 ] && [ -s $@ ]; then exit 0; fi; \
+	  rm -f $@; \
+	  grep -q "DRT-1231" $$log || { echo "eco_clean: start $$start failed with exit status $$status, log $$log"; exit 1; }; \
 	done; \
 	echo "eco_clean: no route after $(ECO_CLEAN_STARTS) starts"; exit 1
 
@@ -185,6 +190,28 @@ ci-flow-checks: $(BUILD)/gplace/gplace.odb
 	done
 	CHECK_DESIGN=$(BUILD)/gplace/gplace.odb CHECK_REPORT=$(BUILD)/floorplan/floorplan.rpt \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/gplace/check_floorplan.log | grep "^check_floorplan:"
+
+# The clean-up stage on a report without violations must pass the database
+# on, in one start; on a report whose violations have no boxes it must fail
+ECO_CLEAN_CASE := $(BUILD)/eco_clean_case
+ECO_CLEAN_CASE_DB ?= $(BUILD)/gplace/gplace.odb
+check-eco-clean:
+	@test -s $(ECO_CLEAN_CASE_DB) || { echo "check-eco-clean: $(ECO_CLEAN_CASE_DB) is missing"; exit 1; }
+	@rm -rf $(ECO_CLEAN_CASE) && mkdir -p $(ECO_CLEAN_CASE)/eco_final
+	@cp $(ECO_CLEAN_CASE_DB) $(ECO_CLEAN_CASE)/eco_final/eco_final.odb
+	@cp tests/cases/eco_clean/clean.rpt $(ECO_CLEAN_CASE)/eco_final/route_drc.rpt
+	$(MAKE) --no-print-directory BUILD=$(ECO_CLEAN_CASE) -o $(ECO_CLEAN_CASE)/eco_final/eco_final.odb \
+	  $(ECO_CLEAN_CASE)/eco_clean/eco_clean.odb
+	@grep -q "^eco_clean: no violation to route again" $(ECO_CLEAN_CASE)/eco_clean/start1.log || { echo "check-eco-clean: the start read violations"; exit 1; }
+	@test ! -e $(ECO_CLEAN_CASE)/eco_clean/start2.log || { echo "check-eco-clean: a second start ran"; exit 1; }
+	@echo "check-eco-clean: the database passed on unchanged in one start"
+	@cp tests/cases/eco_clean/unread.rpt $(ECO_CLEAN_CASE)/eco_final/route_drc.rpt
+	@rm $(ECO_CLEAN_CASE)/eco_clean/eco_clean.odb
+	@! $(MAKE) --no-print-directory BUILD=$(ECO_CLEAN_CASE) -o $(ECO_CLEAN_CASE)/eco_final/eco_final.odb \
+	  $(ECO_CLEAN_CASE)/eco_clean/eco_clean.odb > $(ECO_CLEAN_CASE)/unread.log 2>&1 || { echo "check-eco-clean: passed a report without boxes"; exit 1; }
+	@grep -q "violations in .* but 0 boxes" $(ECO_CLEAN_CASE)/eco_clean/start1.log || { echo "check-eco-clean: the report without boxes failed for another reason"; exit 1; }
+	@test ! -e $(ECO_CLEAN_CASE)/eco_clean/eco_clean.odb || { echo "check-eco-clean: a failed start left a database"; exit 1; }
+	@echo "check-eco-clean: the stage failed on a report without boxes"
 
 # Shift timing of a stage: every scan flop, behind a clock gate or not, and
 # every lockup latch's hop timed for hold with the committed shift SDC

@@ -6,7 +6,10 @@
 # pin without an access point (DRT-1231) on a net that it did not touch;
 # the make target then starts the step again, and each start also takes the
 # wires off the nets of the pins that the earlier starts stopped on. With no
-# violation in the report, the step writes the database unchanged.
+# violation in the report, the step writes the database unchanged. The make
+# target takes the step's exit status and the written database as its
+# verdict, so the script ends without a top-level return, which OpenROAD
+# counts as an error.
 
 source flow/config.tcl
 source flow/setup.tcl
@@ -42,32 +45,31 @@ if {[llength $spots] != $violations} {
 }
 puts "eco_clean: the last route left $violations violations on [dict size $names] nets"
 
-if {$violations == 0} {
-  write_db $out_dir/eco_clean.odb
-  puts "eco_clean: no violation, wrote $out_dir/eco_clean.odb unchanged"
-  return
-}
+# Route again the nets that the report names, with every other wire kept
+proc route_again {names spots} {
+  global out_dir block eco_clean_reach eco_clean_end_iteration
+  global min_routing_layer max_routing_layer min_clock_routing_layer
 
-# Nets of the pins that earlier starts stopped on
-set stops 0
-foreach log [glob -nocomplain $out_dir/start*.log] {
-  set handle [open $log]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco_clean: no instance for pin $pin"
+  # Nets of the pins that earlier starts stopped on
+  set stops 0
+  foreach log [glob -nocomplain $out_dir/start*.log] {
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco_clean: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "eco_clean: no net on pin $pin"
+        }
+        dict set names [[$iterm getNet] getName] 1
+        incr stops
       }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco_clean: no net on pin $pin"
-      }
-      dict set names [[$iterm getNet] getName] 1
-      incr stops
     }
-  }
-  close $handle
+    close $handle
 }
 puts "eco_clean: $stops pins without access point in earlier starts"
 
@@ -117,5 +119,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 detailed_route -droute_end_iter $eco_clean_end_iteration -output_drc $out_dir/route_drc.rpt \
   -drc_report_iter_step 1 -verbose 1
 global_connect
+}
+
+if {$violations == 0} {
+  puts "eco_clean: no violation to route again"
+} else {
+  route_again $names $spots
+}
 write_db $out_dir/eco_clean.odb
 puts "eco_clean: wrote $out_dir/eco_clean.odb"

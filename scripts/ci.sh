@@ -56,6 +56,7 @@ step clock-gating-bad make --no-print-directory check-clock-gating-bad BUILD="$b
 step slvt make --no-print-directory check-slvt BUILD="$build/denim_sci" SLVT_DESIGN="$build/denim_sci/gplace/gplace.odb"
 step slvt-bad make --no-print-directory check-slvt-bad BUILD="$build/denim_sci"
 step clock-tree-bad make --no-print-directory check-clock-tree-bad BUILD="$build/denim_sci"
+step eco-clean make --no-print-directory check-eco-clean BUILD="$build/denim_sci" NUM_CORES="$cores"
 step scan-netlist make --no-print-directory gplace-netlist BUILD="$build/denim_sci"
 step scan-chains make --no-print-directory check-scan-chains BUILD="$build/denim_sci" SCAN_NETLIST="$build/denim_sci/gplace/gplace.v"
 step scan-chains-bad make --no-print-directory check-scan-chains-bad BUILD="$build/denim_sci" SCAN_NETLIST="$build/denim_sci/gplace/gplace.v"
