@@ -324,7 +324,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Next scan stage from a net, through buffers and lockup latches
+# Next scan stage from a net, through buffers, the HB hold buffers that hold
+# repair puts on scan paths, and lockup latches
 proc next_stage {net chain} {
   set nets [list $net]
   for {set depth 0} {$depth < 200 && [llength $nets]} {incr depth} {
@@ -341,7 +342,7 @@ proc next_stage {net chain} {
         if {$pin eq "SI"} {
           return [list flop $inst]
         }
-        if {[string match BUF* $master] || ([string match DLL* $master] && $pin eq "D")} {
+        if {[string match BUF* $master] || [string match HB* $master] || ([string match DLL* $master] && $pin eq "D")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next_nets [$output getNet]
