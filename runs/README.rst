@@ -444,3 +444,13 @@ Table of runs
      - 16 (last route, iteration 20)
      - 144,612 placed
      - 24,124 placed
+   * - `run33 <run33_full.rst>`_
+     - 9600738 (``make eco-final``, then ``make signoff``, from synthesis on 14 threads)
+     - from synthesis on a replaced machine with run 32's settings; global route without overflow; main route 125 violations after iteration 8 in 58 minutes; last repair 2,287 cells in func, 339 hold buffers in shift; last route no violation after iteration 16 (74.7 minutes), the first clean route of the mended registers; clean-up route passed it on; threshold swap 900 cells; whole sign-off ``SIGNOFF OPEN``, 25 passed, slack, clocks and electrical open, routing clean
+     - -53.3 (global route), -101.6 (main route's extraction), -190.8 (last route's extraction), -112.8 (threshold swap), -116.7 (sign-off)
+     - -0.11 (global route), -2.32 (main route's extraction), -4.41 (last route's extraction), -0.70 (threshold swap), -0.96 (sign-off)
+     - 1,834 hold buffers in shift, -5.0 left; -56.3 at global route, -59.2 on the main route, -31.1 after the last repair's func step and +10.0 after its shift step (estimates); -0.16 at FF in sign-off
+     - 0 (global route)
+     - 0 (last route, iteration 16)
+     - 144,874 placed
+     - 24,156 placed
