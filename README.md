@@ -19,7 +19,7 @@ Run 21 carried the fixes that runs 18 to 20 did not bring to a layout. The gap b
 
 ## Release 1.0
 
-Denim-SCI 1.0 is the block as run 21 built it: the RTL of commit 0002439 with the flow of commit 5e22c3d, and the hand-off views that `make views` writes from run 21's final database. It codes 2,000 samples per 1,000 cycles with an 18-cycle turnaround, the routing, DRC and LVS are clean, the function, equivalence, crossing, power-grid and IR checks pass, and SLVT, clock gating, scan and the floorplan meet their targets. It is not signed off: setup, hold, clock slew, port-register skew, insertion delay and skew, data slew and idle and partial power miss, as listed above. At TT it draws 59.1 mW at full load, 28.7 mW in partial load and 12.6 mW in idle (standard cells 52.1, 25.4 and 11.4 mW), estimates on the SRAMs' typical views. The figures of the list above come from run 33, after the release (see below).
+Denim-SCI 1.0 is the block as run 21 built it: the RTL of commit 0002439 with the flow of commit 5e22c3d, and the hand-off views that `make views` writes from run 21's final database. It codes 2,000 samples per 1,000 cycles with an 18-cycle turnaround, the routing, DRC and LVS are clean, the function, equivalence, crossing, power-grid and IR checks pass, and SLVT, clock gating, scan and the floorplan meet their targets. It is not signed off: setup, hold, clock slew, port-register skew, insertion delay and skew, data slew and idle and partial power miss, as run 21's record lists. At TT it draws 59.1 mW at full load, 28.7 mW in partial load and 12.6 mW in idle (standard cells 52.1, 25.4 and 11.4 mW), estimates on the SRAMs' typical views. The list at the top of this page gives run 33's figures, from after the release (see below).
 
 ## Since release 1.0
 
