@@ -80,3 +80,17 @@ Wire, synthesis cells      1.534 m; 152,530 cells at synthesis
 =========================  =====================================================================================
 
 The project's own checks ran beside it (``make signoff-own``): turnaround 18 cycles (limit 18), no X on the control outputs after reset, 94.3% of flops behind clock gates (at least 90%), 2.0% SLVT cells (at most 25%), 16 of 16 scan chains shifted in simulation of the final netlist, all passed. Power and the clock tree missed, as before: idle 22.1% and partial load 48.9% of full load at TT (51.69, 11.44 and 25.28 mW), clk insertion up to 692.8 ps with 265.4 ps of skew and ring_clk skew 63.6 ps. The floorplan check failed every scan chain, since its trace stopped at the first HB hold buffer on a scan path; commit 085db36 lets the trace pass through HB cells as through BUF cells, and the check then passed every item on this database (16 chains of 1,970 to 1,971 flops). ``make signoff`` exited with 2, from the own checks that missed; the sign-off command itself exited with 0.
+
+Hand-off views
+--------------
+
+``make views`` then wrote the hand-off views from the final database in 22 minutes, on 4 threads, and ``make check-views`` read them in 7 minutes. The abstract (outline 294.300 x 197.640 um, 680 signal pins, each on its edge), both SDCs and every input and output at FF passed; at SS the models differ from the flat timing by more than 8 ps at 23 outputs and 11 inputs::
+
+    check_views: FAIL slow input hold slack: 11 ports differ from the flat timing by more than 8 ps, up to +9.1 ps at ibc_cand_data[56]
+    check_views: FAIL slow output hold slack: 23 ports differ from the flat timing by more than 8 ps, up to -9.2 ps at ibc_dec_data[5]
+    check_views: FAIL slow output setup slack: 23 ports differ from the flat timing by more than 8 ps, up to +10.1 ps at cdf_ready
+
+Not run
+-------
+
+No ECO on the routed database for the last setup, hold and slew misses; the flow ran as committed. The placement, route and sign-off were not run again on 4 threads, the make targets' default.

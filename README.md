@@ -11,7 +11,7 @@ The block is **not signed off**. The latest sign-off is run 33 (`runs/run33_full
 - clock insertion delay up to 692.8 ps and skew 265.4 ps for `clk` at SS, and 63.6 ps of skew for `ring_clk`, against the specification's 400 ps and 40 ps (run 33, `scripts/clock_tree.py`);
 - 30 pins over the slew limit at SS, worst 367.5 ps against 320 ps at a window bank's clock gate output (run 33);
 - idle power 22.1% and partial-load power 48.9% of full load at TT, against 15% and 45% (run 33, estimates);
-- the hand-off models at SS, whose output arcs differed from the flat timing by up to 9.7 ps on 23 outputs, over the view check's 8 ps (run 22's views, `make check-views`; the views of run 33 are listed under "Since release 1.0").
+- the hand-off models at SS, whose arcs differ from the flat timing by more than the view check's 8 ps on 23 outputs (up to +10.1 ps on setup at `cdf_ready`) and on hold at 11 inputs (up to +9.1 ps), where FF, both SDCs and the abstract pass (run 33's views, `make views` and `make check-views`).
 
 Release 1.0 is run 21 (`runs/run21_full.rst`): `make signoff` on a clean clone of commit 5e22c3d with an empty build folder, which ended `SIGNOFF FAIL` with 24 checks passed, slack, clocks and electrical open, and routing failed only because run 17's routing row was still pending with nothing left under it (the check found no rule violation, short or open).
 
@@ -66,7 +66,7 @@ The figures come from run 33, the latest sign-off, unless another run is named. 
 | Equivalence, gate-level simulation, crossings | `signoff` logic checks | PASS | `signoff` in run 33 | met |
 | Size | at most 1.5 times the limits' 300,000 cells at synthesis | 152,530 at synthesis, buffers and ties included; 144,874 placed | `signoff` size | within the bar |
 
-Power figures rest on the SRAMs' typical-only views and are estimates. The block is flat, so there is no hierarchy to time flat. The hand-off views of run 21 (`make views`: Liberty at SS and FF with an early model each, each corner in a session of its own, LEF, an SDC per mode, netlist, SPEF, GDS) were written by the target's commands from run 21's final database, and `make check-views` passed the abstract, both SDCs, every input at both corners and every output at FF; at SS 23 outputs differ from the flat timing by more than 8 ps. The views carry the timing misses above.
+Power figures rest on the SRAMs' typical-only views and are estimates. The block is flat, so there is no hierarchy to time flat. The hand-off views of run 33 (`make views`: Liberty at SS and FF with an early model each, each corner in a session of its own, LEF, an SDC per mode, netlist, SPEF, GDS) were written by the target's commands from run 33's final database in 22 minutes, and `make check-views` passed the abstract (680 pins on their edges), both SDCs and every input and output at FF; at SS 23 outputs and 11 inputs differ from the flat timing by more than 8 ps. The views carry the timing misses above. Release 1.0's views are run 21's.
 
 ## Using the repository
 
@@ -74,7 +74,7 @@ You need the installed `signoff` command (the project's sign-off), Yosys with `r
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on that database, the own checks with their bad inputs, the scan shift check on the placed netlist, and the clean-up route stage's pass-through and failure on two violation reports (`make check-eco-clean`). It also runs the shift timing check at global placement and sees it fail on constraints that hold `scan_en` at the port. It ends with a line `N passed, N failed`; the last run (commit 9600738), from a clean clone with an empty HOME, passed 21 of 21 steps in 26 minutes |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through legalized global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on that database, the own checks with their bad inputs, the scan shift check on the placed netlist, and the clean-up route stage's pass-through and failure on two violation reports (`make check-eco-clean`). It also runs the shift timing check at global placement and sees it fail on constraints that hold `scan_en` at the port. It ends with a line `N passed, N failed`; the last run (commit 085db36), from a clean clone with an empty HOME, passed 21 of 21 steps in 33 minutes |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs; it fails when a run fails or prints no verdict |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-shift`, `make groute`, `make route`, `make eco-final`, `make eco-clean`, `make eco-vt`, `make final` | Flow stages; each saves a database under `build/denim_sci/<stage>/` and reruns only when the content of its inputs changes. `make cts-shift` repairs hold in shift mode after the clock tree. `make eco-final` extracts the main route's wires in a session of its own, repairs slew, setup and hold in `func` and then hold in `shift` on that extraction (hold with the HB hold buffers first, then with the smaller buffers where an HB cell would break setup), and routes every net again on the kept global routes, stopping after iteration 20. `make eco-clean` takes the wires off the nets that the last route's violations name, keeps every other wire and routes them again, starting again with the nets of any pins without an access point that a start stopped on (`DRT-1231`); with no violation it passes the database on unchanged. A start passes when OpenROAD exits with 0 and has written the database, and `make check-eco-clean` (in `make ci`) runs the stage on the placed database with an empty violation report, which must pass in one start, and with a report whose violation has no box, which must fail. `make eco-vt` extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which keeps every wire, sparing any cell with a pin under 10 ps of hold slack. `make final` reads that stage's database, writes the netlist, DEF, SPEF and GDS, and times the final database in shift (`flow/shift_timing.tcl`), failing unless every scan flop and the lockup latch's hops are timed. `flow/eco.tcl` and `flow/eco_route.tcl`, the ECO stages of runs 17 to 22, stay in the tree outside the build; they run at commit ee3f64b |
 | `make layout-picture` | Picture of M2 to M9 of the final GDS, for the run records |
