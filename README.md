@@ -35,9 +35,9 @@ The flow that lays out the mended design differs from run 21's: global placement
 
 Runs 24 to 31 took the mended design through this flow as it grew (`runs/README.rst`), and none of their routes converged: the largest share of their violations lay in the 20 um square at the top edge that holds the replay store (610 of run 31's 1,235 after its last route). Run 32 (`runs/run32_full.rst`) rebuilt the design from synthesis with the store's corner screened at placement; its main route ended at 49 violations, none of them in the store's corner, and its last route at 16, most of them in the cost table's array, on 14 threads.
 
-Run 33 (`runs/run33_full.rst`) is `make signoff` on commit 9600738 from an empty build folder, with run 32's settings, on 14 threads. Its global route left no overflow, with setup at -53.3 ps and hold at -56.3 ps after the stage's repair, and its main route ended at 125 violations. The last repair read -101.6 ps of setup and -59.2 ps of hold on that route's extraction and ended at -0.3 ps and -31.1 ps in func and +10.0 ps in shift on estimates, and its route of every net reached no violation after iteration 16: the first layout of the mended registers routed clean. Its layout and views carry the register mend and the shift constraints of commit 76e9366; release 1.0 (run 21) and run 22 hold the register fault. The clean-up route passed that database on, which the stage as it stood at commit 0cfe279 could not do (it ended with a top-level `return`, an error in OpenROAD, so `make signoff` stopped there). The last route's extraction read -190.8 ps of setup, and the threshold swap took 900 cells to SLVT and setup to -112.8 ps on the flow's timing. The sign-off read -116.7 ps of setup and -0.16 ps of hold and ended `SIGNOFF OPEN` with 25 checks passed; the own checks met turnaround, X after reset, clock gating, SLVT and scan and missed power and the clock tree. The floorplan check's scan trace stopped at the HB hold buffers on scan paths and failed every chain on run 33's final database, while the shift simulation of the same netlist passed all 16; commit 085db36 lets the trace pass through them, and the check then passed every item on that database. The routed layout is `runs/layout_run33.png` and the placement `runs/floorplan_run33.png`.
+Run 33 (`runs/run33_full.rst`) is `make signoff` on commit 9600738 from an empty build folder, with run 32's settings, on 14 threads. Its global route left no overflow, with setup at -53.3 ps and hold at -56.3 ps after the stage's repair, and its main route ended at 125 violations. The last repair read -101.6 ps of setup and -59.2 ps of hold on that route's extraction and ended at -0.3 ps and -31.1 ps in func and +10.0 ps in shift on estimates, and its route of every net reached no violation after iteration 16: the first layout of the mended registers routed clean. Its layout and views carry the register mend and the shift constraints of commit 76e9366; release 1.0 (run 21) and run 22 hold the register fault. The clean-up route passed that database on. The last route's extraction read -190.8 ps of setup, and the threshold swap took 900 cells to SLVT and setup to -112.8 ps on the flow's timing. The sign-off read -116.7 ps of setup and -0.16 ps of hold and ended `SIGNOFF OPEN` with 25 checks passed; the own checks met turnaround, X after reset, clock gating, SLVT and scan and missed power and the clock tree. The floorplan check, whose scan trace passes through the HB hold buffers on scan paths since commit 085db36, passes every item on run 33's final database, 16 chains of 1,970 to 1,971 flops among them. The routed layout is `runs/layout_run33.png` and the placement `runs/floorplan_run33.png`.
 
-A rebuild need not repeat run 33's layout: synthesis of the same RTL with the same script gave 151,852 cells in run 32, 152,539 in run 33 and 151,709 in a second synthesis on the same machine on the day of run 33, and the detailed router's result depends on its thread count. Run 33 ran every stage on 14 threads, where the make targets default to `NUM_CORES=4`. Why synthesis differs between runs was not read.
+A rebuild need not repeat run 33's layout: synthesis of the same RTL with the same script gave 151,852 cells in run 32, 152,539 in run 33 and 151,709 in a second synthesis on the same machine on the day of run 33, and run 33 ran every stage on 14 threads, where the make targets default to `NUM_CORES=4`. Why synthesis differs between runs was not read, and no stage of run 33 was run again on 4 threads.
 
 The next work: setup on the IBC, decision and reconstruction port inputs, where hold repair stacks HB cells on input paths; the port-register move bounded by slew and fanout; and a designed tree with fewer balancing buffers.
 
