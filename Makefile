@@ -18,7 +18,7 @@ export NUM_CORES
 export RTL_FILES
 
 .PRECIOUS: $(BUILD)/%/inputs.sha
-.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final eco-clean eco-vt final views check-eco-clean ci-flow ci-flow-checks check-floorplan check-floorplan-bad check-shift-timing check-shift-timing-bad FORCE
+.PHONY: all synth floorplan pdn scan gplace gplace-netlist place cts cts-shift groute route eco-final eco-clean eco-vt eco-patch final views check-eco-clean ci-flow ci-flow-checks check-floorplan check-floorplan-bad check-shift-timing check-shift-timing-bad FORCE
 all: place
 
 # Input hashes: a stage reruns when the content of its inputs changes. The
@@ -45,6 +45,7 @@ STAGE_INPUTS_route := flow/route.tcl flow/setup.tcl
 STAGE_INPUTS_eco_final := flow/eco_final.tcl flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 STAGE_INPUTS_eco_clean := flow/eco_clean.tcl flow/setup.tcl
 STAGE_INPUTS_eco_vt := flow/eco_vt.tcl flow/vt_swap.tcl flow/setup.tcl constraints/func.sdc
+STAGE_INPUTS_eco_patch := flow/eco_patch.tcl flow/port_clocks.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc
 STAGE_INPUTS_final := flow/final.tcl flow/gds.py flow/setup.tcl constraints/func.sdc
 SETTINGS_END_synth := Floorplan
 SETTINGS_END_floorplan := Power grid
@@ -58,7 +59,8 @@ SETTINGS_END_groute := Detailed route
 SETTINGS_END_route := ECO
 SETTINGS_END_eco_final := Clean-up route
 SETTINGS_END_eco_clean := Threshold swap
-SETTINGS_END_eco_vt := Fill
+SETTINGS_END_eco_vt := Timing patch
+SETTINGS_END_eco_patch := Fill
 SETTINGS_END_final := end of settings
 
 # Stages
@@ -141,10 +143,39 @@ $(BUILD)/eco_vt/eco_vt.odb: $(BUILD)/eco_clean/eco_clean.odb $(BUILD)/eco_vt/inp
 	  ECO_VT_STEP=$$step $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/eco_vt/$$step.log | grep -E "^eco_vt:|^vt_swap:|^(wns|tns|worst)|ERROR" || exit 1; \
 	done
 
+# Timing patch on the threshold swap's database: the edits, a route of the
+# nets that they touched with every other wire kept, its extraction, repair
+# in func and hold repair in shift on that extraction, and a second such
+# route. A route start passes when OpenROAD exits with 0 and has written its
+# database; one that stops on a pin without an access point (DRT-1231) is
+# followed by another, up to ECO_PATCH_STARTS starts.
+ECO_PATCH_STARTS ?= 6
+eco_patch_step = ECO_PATCH_STEP=$(1) $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/eco_patch/$(1).log | \
+  grep -E "^eco_patch:|^(wns|tns|worst)|ERROR"
+eco_patch_route = for start in $$(seq 1 $(ECO_PATCH_STARTS)); do \
+	  log=$(BUILD)/eco_patch/route_$(1)_start$$start.log; \
+	  ECO_PATCH_STEP=route ECO_PATCH_ROUTE=$(1) $(OPENROAD) flow/eco_patch.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "^eco_patch:|DRT-0199|ERROR|^Error" $$log; \
+	  if [ $$status -eq 0 ] && [ -s $(BUILD)/eco_patch/$(2) ]; then break; fi; \
+	  rm -f $(BUILD)/eco_patch/$(2); \
+	  grep -q "DRT-1231" $$log || { echo "eco_patch: route $(1) start $$start failed with exit status $$status, log $$log"; exit 1; }; \
+	done; \
+	test -s $(BUILD)/eco_patch/$(2) || { echo "eco_patch: no route $(1) after $(ECO_PATCH_STARTS) starts"; exit 1; }
+eco-patch: $(BUILD)/eco_patch/eco_patch.odb
+$(BUILD)/eco_patch/eco_patch.odb: $(BUILD)/eco_vt/eco_vt.odb $(BUILD)/eco_patch/inputs.sha
+	rm -f $@ $(BUILD)/eco_patch/routed_edit.odb $(BUILD)/eco_patch/route_*_start*.log
+	$(call eco_patch_step,edit)
+	$(call eco_patch_route,edit,routed_edit.odb)
+	$(call eco_patch_step,extract)
+	$(call eco_patch_step,func)
+	$(call eco_patch_step,shift)
+	$(call eco_patch_route,repair,eco_patch.odb)
+
 # Fill, final database, netlist, DEF and SPEF, then the GDS and the shift
 # timing of the final database
 final: $(BUILD)/final/final.gds $(BUILD)/final/shift_timing.rpt
-$(BUILD)/final/final.odb: $(BUILD)/eco_vt/eco_vt.odb $(BUILD)/final/inputs.sha
+$(BUILD)/final/final.odb: $(BUILD)/eco_patch/eco_patch.odb $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log | grep -E "^final:|^(wns|tns|worst)|ERROR"
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=denim_sci \

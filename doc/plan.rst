@@ -189,7 +189,7 @@ Each tree is built after placement with BUFx4 to BUFx12 buffers, clusters of at 
 
 The last repair stage brings the port registers toward the mean arrival of the clock, since sign-off allows them 5% of the period from it. A port register more than 30 ps early gets a clock buffer of its own, and one more than 30 ps late is moved one tree level up, from its leaf buffer's output to that buffer's input.
 
-Signals route on M2 to M7 and clock nets on M4 to M7. The global router's capacity is reduced by 25% on every layer, and its rip-up is bounded at ten iterations. Setup is repaired on global-route wires, and hold is next repaired in the last repair stage. The detailed route stops after iteration 8 if it has not converged. The last repair stage (``make eco-final``) reads the routed database and times it on extracted wires. In ``func`` it moves the port registers' clocks and repairs slew, setup and hold, and in ``shift`` it repairs hold, each with a 10 ps hold margin, first with the HB hold buffers and then, where an HB cell's delay would break setup, with the smaller buffers. Only the new and resized cells move. The margin allows for the change of the wires in the route that follows. A wider margin in shift is not possible, since most scan hops between neighbouring flops have less than 20 ps of hold slack. Extraction runs in a session of its own for each mode, since it rewrites the wires that it reads, and the repairs read its SPEF. The stage then takes every signal wire off and routes the whole design again on the global routes that the database keeps, for up to twenty iterations, stopping earlier once no violation is left. The clean-up stage (``make eco-clean``) takes the wires off the nets that the last route's violations name and routes them again with every other wire kept, starting again, with the nets of the pins that it stopped on added, when the router finds a pin without an access point; with no violation in the report it passes the database on. The threshold-swap stage (``make eco-vt``) extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which have the same outline and pins, so no wire changes; it leaves alone any cell with a pin under 10 ps of hold slack. The final stage (fill, GDS, netlist and SPEF) reads that stage's database.
+Signals route on M2 to M7 and clock nets on M4 to M7. The global router's capacity is reduced by 25% on every layer, and its rip-up is bounded at ten iterations. Setup is repaired on global-route wires, and hold is next repaired in the last repair stage. The detailed route stops after iteration 8 if it has not converged. The last repair stage (``make eco-final``) reads the routed database and times it on extracted wires. In ``func`` it moves the port registers' clocks and repairs slew, setup and hold, and in ``shift`` it repairs hold, each with a 10 ps hold margin, first with the HB hold buffers and then, where an HB cell's delay would break setup, with the smaller buffers. Only the new and resized cells move. The margin allows for the change of the wires in the route that follows. A wider margin in shift is not possible, since most scan hops between neighbouring flops have less than 20 ps of hold slack. Extraction runs in a session of its own for each mode, since it rewrites the wires that it reads, and the repairs read its SPEF. The stage then takes every signal wire off and routes the whole design again on the global routes that the database keeps, for up to twenty iterations, stopping earlier once no violation is left. The clean-up stage (``make eco-clean``) takes the wires off the nets that the last route's violations name and routes them again with every other wire kept, starting again, with the nets of the pins that it stopped on added, when the router finds a pin without an access point; with no violation in the report it passes the database on. The threshold-swap stage (``make eco-vt``) extracts that route in a session of its own and swaps LVT logic cells on the paths that miss setup to their SLVT twins, which have the same outline and pins, so no wire changes; it leaves alone any cell with a pin under 10 ps of hold slack. The timing-patch stage (``make eco-patch``) then edits that database where it stands. On the threshold swap's extraction it takes out the hold buffers on paths that miss setup where the hold slack behind a buffer, less the buffer's own delay at FF, keeps 12 ps, gives every clock pin over 50 ps of slew at SS a BUFx12 of its own (at the clock gate for an SRAM's clock, among the pins otherwise), puts a repeater halfway along any clock wire of more than 40 ps on the path of a sink that arrives over 100 ps after the mean, and delays the early port registers. It routes only the nets that it touched, with every other wire kept, extracts that route, and repairs slew, setup and hold in ``func`` and hold at the scan inputs in ``shift`` on the extraction, so that the repairs see the edited clock as routed. Shift repairs the scan inputs alone, since its other hold checks are the functional mode's and a shift repair at a 10 ns period puts hold buffers on paths that miss setup in ``func``. A second route of the touched nets follows. Each route starts again when it stops on a pin without an access point. The final stage (fill, GDS, netlist and SPEF) reads that stage's database.
 
 Clock tree budgets
 ------------------

@@ -294,6 +294,32 @@ set vt_swap_passes 6
 set vt_swap_endpoints 2000
 set vt_swap_hold_guard 10
 
+# Timing patch
+# Clock pins whose slew at SS exceeds eco_patch_clock_slew ps get a buffer
+# of their own. Run 33 read 258.6 ps at TT on 21 clock pins against 60 ps:
+# the port registers that the last repair moved onto a third-level net of
+# the register tree, and the nine SRAM clock pins, each driven by its
+# wrapper's ICGx1 over 60 um of wire.
+set eco_patch_clock_slew 50
+set eco_patch_clock_buffer BUFx12_ASAP7_75t_L
+# Sinks later than the mean arrival by more than eco_patch_late_window ps
+# at SS get a repeater on the wire of their clock path whose delay exceeds
+# eco_patch_wire_delay ps. Run 33's latest sinks, lane 2's l8_rate
+# registers at 727 ps against a mean of 543 ps, sat behind a split buffer
+# whose input wire took 111 ps at FF.
+set eco_patch_late_window 100
+set eco_patch_wire_delay 40
+# Hold buffers that a path missing setup passes through are taken out where
+# the hold slack behind them, less their own delay at FF, keeps
+# eco_patch_hold_margin ps. Run 33's worst path, from rec_ready, passed
+# three HB4xp67 and a BUFx4 that hold repair had put there at earlier
+# stages, with 67.5 ps and 123.5 ps of hold slack behind them on the last
+# route's extraction.
+set eco_patch_hold_margin 12
+set eco_patch_removal_passes 8
+set eco_patch_repair_passes 10
+set eco_patch_end_iteration 20
+
 # Fill
 # Fill goes in after detailed routing. Decap cells carry M1 shapes that can
 # break spacing to routed wires there, so only plain fillers are used.

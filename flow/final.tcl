@@ -3,7 +3,7 @@
 source flow/config.tcl
 source flow/setup.tcl
 set out_dir [stage_dir final]
-load_stage eco_vt
+load_stage eco_patch
 set block [ord::get_db_block]
 
 # Fill the empty sites
