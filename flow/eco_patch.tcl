@@ -238,10 +238,11 @@ proc remove_hold_buffers {passes margin} {
       remove_buffers [get_cells $name]
       incr removed
       # Clear the joined net's wires and global routes, so that the
-      # incremental global route routes it afresh
+      # incremental global route routes it afresh once it is marked
       foreach net_name $nets {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} continue
+        lappend ::joined_nets $net_name
         $net clearGuides
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -364,6 +365,53 @@ proc finish_patch_session {step db} {
   puts "eco_patch: $step, wrote $db"
 }
 
+# Give the signal nets that have neither wires nor global routes a guide
+# over their pins' box, widened by 2 um, on M2 to M4, so that the detailed
+# router routes them. The nets that the hold buffer removals joined lost
+# their global routes, and the incremental global route, which routes only
+# nets that change while it runs, left them without any, even with a pin
+# connected again inside it; the first route of this stage left them open.
+proc guide_bare_nets {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $units}]
+  set die [$block getDieArea]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} continue
+    set x0 [$die xMax]
+    set y0 [$die yMax]
+    set x1 [$die xMin]
+    set y1 [$die yMin]
+    foreach box $boxes {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set x0 [expr {max([$die xMin], $x0 - $margin)}]
+    set y0 [expr {max([$die yMin], $y0 - $margin)}]
+    set x1 [expr {min([$die xMax], $x1 + $margin)}]
+    set y1 [expr {min([$die yMax], $y1 + $margin)}]
+    foreach name {M2 M3 M4} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts "eco_patch: net [$net getName] had no wires or global routes, guide over [format {%.1f x %.1f} [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]] um"
+    incr guided
+  }
+  puts "eco_patch: $guided nets without wires or global routes given a guide"
+}
+
 # Hold repair with the HB hold buffers first, then with the repair
 # settings' buffers where an HB cell would break setup
 proc repair_hold {} {
@@ -376,9 +424,18 @@ proc repair_hold {} {
 
 if {$step eq "edit"} {
   open_patch_session $build_dir/eco_vt/eco_vt.odb func $build_dir/eco_vt/extracted.spef
+  set block [ord::get_db_block]
   note_routed_state
+  set joined_nets {}
   remove_hold_buffers $eco_patch_removal_passes $eco_patch_hold_margin
   global_route -start_incremental
+  # Mark the joined nets, which have no global route left, for the
+  # incremental global route
+  foreach name $joined_nets {
+    set iterm [lindex [[$block findNet $name] getITerms] 0]
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+  }
   set patched 0
   patch_slow_clock_pins $eco_patch_clock_slew
   patch_late_clock_wires clk $eco_patch_late_window $eco_patch_wire_delay
@@ -464,6 +521,8 @@ if {$step eq "edit"} {
   puts "eco_patch: route $route, took the wires off $taken nets of pins without access point in earlier starts"
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  guide_bare_nets
   detailed_route -droute_end_iter $eco_patch_end_iteration -output_drc $out_dir/route_${route}_drc.rpt \
     -drc_report_iter_step 1 -verbose 1
   global_connect
