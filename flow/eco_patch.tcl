@@ -237,12 +237,11 @@ proc remove_hold_buffers {passes margin} {
       set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
       remove_buffers [get_cells $name]
       incr removed
-      # Clear the joined net's wires and global routes, so that the
-      # incremental global route routes it afresh once it is marked
+      # Clear the joined net's wires and global routes, which no longer
+      # reach its pins; the route step gives it a guide
       foreach net_name $nets {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} continue
-        lappend ::joined_nets $net_name
         $net clearGuides
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -424,18 +423,9 @@ proc repair_hold {} {
 
 if {$step eq "edit"} {
   open_patch_session $build_dir/eco_vt/eco_vt.odb func $build_dir/eco_vt/extracted.spef
-  set block [ord::get_db_block]
   note_routed_state
-  set joined_nets {}
   remove_hold_buffers $eco_patch_removal_passes $eco_patch_hold_margin
   global_route -start_incremental
-  # Mark the joined nets, which have no global route left, for the
-  # incremental global route
-  foreach name $joined_nets {
-    set iterm [lindex [[$block findNet $name] getITerms] 0]
-    $iterm disconnect
-    $iterm connect [$block findNet $name]
-  }
   set patched 0
   patch_slow_clock_pins $eco_patch_clock_slew
   patch_late_clock_wires clk $eco_patch_late_window $eco_patch_wire_delay
