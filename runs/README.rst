@@ -454,3 +454,13 @@ Table of runs
      - 0 (last route, iteration 16)
      - 144,874 placed
      - 24,156 placed
+   * - `run34 <run34_patch.rst>`_
+     - a03c0d7 (``make eco-patch`` on run 33's threshold-swap database), last route at 7de15fc
+     - timing patch: 5 hold buffers taken out on paths that miss setup, 36 clock nets buffered for slew, 1 clock repeater, 4 port-register clock buffers; route of 85 nets, repair on its extraction (287 cells), route of 565 nets, both without violations; a first final database had 5 nets open (LVS), routed again with guides
+     - -82.9 (edit route's extraction), -12.2 (after the repair, estimates), -42.3 (final stage)
+     - -2.16 (edit route's extraction), -0.27 (after the repair, estimates), -1.01 (final stage)
+     - -38.2 on the edit route's extraction, +7.7 after the repair (estimates), +9.5 at the final stage
+     - no global route of the whole design
+     - 0 (both routes)
+     - 144,874 placed (run 33's placement)
+     - 24,156 placed (run 33's placement)

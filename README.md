@@ -2,16 +2,23 @@
 
 Denim-SCI is the screen-content intra mode-decision and reconstruction path of an AV1 encoder core. For every 4x4 or 8x8 block of 8-bit 4:4:4 video it evaluates horizontal and vertical prediction with block DPCM and two intra block-copy vectors in four lanes, two samples a cycle, picks the cheapest by `(SSE << 8) + lambda x rate`, and emits the winner's reconstruction and levels. It is one flat ASAP7 block with nine SRAM macros, clocked at 1.125 GHz (889 ps) at the SS corner.
 
-![Floorplan of run 33: macros in blue, cells in grey, clock tree cells in red and clock gates in orange](runs/floorplan_run33.png)
+![Floorplan of run 34: macros in blue, cells in grey, clock tree cells in red and clock gates in orange](runs/floorplan_run34.png)
 
-The block is **not signed off**. The latest sign-off is run 33 (`runs/run33_full.rst`): `make signoff` on commit 9600738 with an empty build folder, which rebuilt the mended design from synthesis to GDS on 14 threads, ran the whole sign-off in both modes and the project's own checks. Its last route ended with no violation, the sign-off ended `SIGNOFF OPEN` with 25 checks passed, routing, DRC, LVS, equivalence, gate-level simulation, crossings and IR among them, and slack, clocks and electrical open on the pending list. `make signoff` itself exited with 2, since the own checks of power and the clock tree miss their targets. These misses stand, each listed in `signoff/pending` with its cause:
+The block is **not signed off**. The latest layout is run 34 (`runs/run34_patch.rst`): the timing-patch stage (`make eco-patch`) on run 33's routed database, then the final stage. Run 33 (`runs/run33_full.rst`), `make signoff` from synthesis on commit 9600738, is the latest whole sign-off: `SIGNOFF OPEN` with 25 checks passed and slack, clocks and electrical open. Run 34's final stage reads, against run 33's sign-off:
 
-- setup -116.7 ps at SS in func on 82 endpoints (-0.96 ns in all), led by the `rec_ready` input through four hold cells, and hold -0.16 ps at FF on one endpoint (`scan_in[0]` to the first flop of chain 0), against met in every mode (run 33);
-- clock slew 258.6 ps at TT on 21 clock pins against 60 ps, led by a port register that the last repair moved one tree level up; every port register is inside its 44.45 ps window (run 33);
-- clock insertion delay up to 692.8 ps and skew 265.4 ps for `clk` at SS, and 63.6 ps of skew for `ring_clk`, against the specification's 400 ps and 40 ps (run 33, `scripts/clock_tree.py`);
-- 30 pins over the slew limit at SS, worst 367.5 ps against 320 ps at a window bank's clock gate output (run 33);
+| Figure | Run 33 (sign-off) | Run 34 (final stage, both corners) |
+|---|---|---|
+| Setup at SS in func | -116.7 ps, -0.96 ns in all | -42.3 ps, -1.01 ns in all |
+| Hold at FF | -0.16 ps | +9.5 ps, in func and in shift |
+| `clk` insertion, skew at SS (`scripts/clock_tree.py`) | 692.8 ps, 265.4 ps | 674.6 ps, 291.7 ps |
+
+Run 34's own sign-off is not in this page yet. These misses stand, each listed in `signoff/pending` with its cause:
+
+- setup at SS in func, led by window bank 0's write data and the decision and candidate ports' inputs (run 34's final stage: -42.3 ps);
+- clock insertion delay and skew for `clk` at SS, and 63.6 ps of skew for `ring_clk`, against the specification's 400 ps and 40 ps; run 34's SRAM clock buffers brought the SRAM clock pins 44.5 ps ahead of run 33's earliest sink, which raised the skew;
+- clock slew at TT and data slew at SS (run 33: 258.6 ps on 21 clock pins, 30 data pins over the limit);
 - idle power 22.1% and partial-load power 48.9% of full load at TT, against 15% and 45% (run 33, estimates);
-- the hand-off models at SS, whose arcs differ from the flat timing by more than the view check's 8 ps on 23 outputs (up to +10.1 ps on setup at `cdf_ready`) and on hold at 11 inputs (up to +9.1 ps), where FF, both SDCs and the abstract pass (run 33's views, `make views` and `make check-views`).
+- the hand-off models at SS, whose arcs differ from the flat timing by more than the view check's 8 ps on 23 outputs and 11 inputs (run 33's views).
 
 Release 1.0 is run 21 (`runs/run21_full.rst`): `make signoff` on a clean clone of commit 5e22c3d with an empty build folder, which ended `SIGNOFF FAIL` with 24 checks passed, slack, clocks and electrical open, and routing failed only because run 17's routing row was still pending with nothing left under it (the check found no rule violation, short or open).
 
